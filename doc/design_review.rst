@@ -1,0 +1,175 @@
+===========================
+Nickeline-DCN design review
+===========================
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the architecture. They worked
+concrete cases through it step by step, recomputed its budgets, and reported
+only faults they could show with a failing case. The architecture was then
+corrected, and the specification describes the corrected design.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - W = 128, P = 2, and a 20-cycle gap in the descriptors of pass 1. The
+       next pass overwrites column 43 before pixel 51, not yet accepted, has
+       read it, because the old gate counted only pixels already accepted.
+       With W up to 10 this happens at each pass boundary without a gap.
+     - high
+     - Window as 128 circular slots with the base advancing by W. A slot is
+       overwritten only after the pixels that can read it, counted from
+       their pass's pixel counter, have been accepted and have passed their
+       window read.
+     - ``+test=random`` (W of 1, 8, 64, 65 and 128, random descriptor gaps,
+       offsets at the reach limits), ``make model`` (slot gating)
+   * - R2
+     - Short tiles with both streams always valid reach only 0.48 taps a
+       cycle at W = 8 and about 0.3 at W = 1, because the next pass cannot
+       start writing while the last pixel can still reach the whole tile.
+     - medium
+     - The same circular window. A pass of up to 64 columns shares no slot
+       with the pass before it.
+     - ``+test=workload`` (short and full tiles, taps per cycle at least
+       1.0)
+   * - R3
+     - On the last tile of a group with a weight load armed, the weight
+       beats overwrite weights that queued and in-flight pixels still read,
+       and reads meet writes on the single-port weight memory. A commit in
+       the same window requantizes the last pixels with the next layer's
+       settings.
+     - high
+     - The group ends at the count given by the layer shape. Weights and a
+       new configuration are taken only with no pixel queued or in flight.
+       Weights travel in the 64-bit lanes, four beats a word.
+     - ``+test=groups``, and a bench assertion that the weight memory never
+       sees a read and a write in one cycle
+   * - R4
+     - After one commit the fabric toggle is 1. ``hresetn`` alone returns it
+       to 0 with reset data, and the core takes the change as a commit in
+       mid-tile. A core reset alone repeats or drops the last commit
+       depending on how many there were.
+     - high
+     - The configuration and the handshake are cleared only by a joint
+       reset. A reset of one domain alone neither creates nor loses a
+       command.
+     - ``+test=resets`` (each reset in each cycle of a command handshake),
+       ``+test=joint``
+   * - R5
+     - ``core_rst_n`` falls just after an edge with ``feat_valid`` high, and
+       a synchronously reset ready still accepts a beat into logic in reset.
+       After ``hresetn`` rises, the first AHB-Lite transfer is lost behind a
+       synchronizer yet answered OKAY.
+     - high
+     - Readys low before and during the reset of the logic behind them (see
+       S3 for the final form). The AHB-Lite slave resets synchronously from
+       ``hresetn``, which the fabric releases on an ``hclk`` edge.
+     - ``+test=resets`` (each reset in mid-traffic, an access in the first
+       cycle after each reset, minimum lengths alone and together from a
+       random start)
+   * - R6
+     - The only asynchronous-reset flop, DFFASRHQNx1, has a single drive,
+       which the kit update bans, so the ECO could not reach zero banned
+       instances. It also has no scan equivalent.
+     - high
+     - No asynchronous-reset flops. Reset synchronizers are plain flops
+       that sample the raw reset as data.
+     - Cell census of both synthesized netlists, and the banned-cell check
+       of the ECO sign-off (to be run)
+   * - R7
+     - A 20 um spine has about 546 usable tracks on M4 and M6 against about
+       600 bus wires, and nothing can cross a slice west to east because M7
+       is vertical.
+     - high
+     - Weights in the 64-bit lanes, so the eastbound bus narrows at each
+       slice. The spine is widened if the first global route overflows.
+     - Flow run "top global route congestion map" (to be run)
+   * - R8
+     - About 190 mW on 0.067 mm2. With one source point per bump the top's
+       static drop scales to about 3.6%, over the whole limit.
+     - medium
+     - Limit split as 2.5% for the top and 0.5% for each slice, with feed
+       points over each pad's footprint on the M9 straps.
+     - Flow run "signoff ir at both levels" (to be run)
+   * - R9
+     - Clamping the bilinear neighbour to the last row puts two of the four
+       reads (row 7 twice) in one bank, so the 2x2 read is not one access.
+     - medium
+     - The neighbour is read from the next slot modulo 8 rows and 128
+       columns. A clamped position has a zero fraction, and that term is
+       forced to zero.
+     - ``+test=cases`` (samples on row 7 and column W - 1 at each fraction),
+       ``+test=random``, and a bench assertion that the four reads hit four
+       banks
+
+The review also checked, and found to hold, the one-to-one bank mapping, the
+consistency of tags and vector stores through hits, misses, eviction and the
+clear at each pass, the weight addresses (at most 62 of 64), the separation of
+partial-sum reads and writes even at W = 1, the bit widths at their worst
+cases, and the latency of 36 cycles within the bound of 40.
+
+A second reading of the architecture, done in the same way, found four more
+cases. Each was settled in the specification.
+
+.. list-table:: Cases of the second reading
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Last tile of a group, W = 64, P = 1, next weight load armed. After
+       pixel 39 the descriptor source pauses for 50 cycles, nothing is
+       queued or in flight, and the next group's weights are taken. Pixels
+       40 to 63 then use the wrong weights, and a pending commit can change
+       the shape within the tile.
+     - high
+     - The group state machine leaves RUN only when all descriptors and
+       beats counted from the layer shape have been accepted, and returns
+       to IDLE only after the last pixel has left. Commands are taken only
+       in IDLE, and ``desc_ready`` keeps working through a pause.
+     - ``+test=groups`` (descriptor pause on the last tile with a load
+       armed)
+   * - S2
+     - After an odd number of commits both toggles are 1. ``core_rst_n``
+       rises and ``hresetn`` falls 1 ns later. The core half has already
+       left reset and keeps its acknowledge, while the fabric half still
+       sees both resets low, clears and sets its request to 0, which the
+       core takes as a commit of the cleared configuration.
+     - high
+     - The joint clear is decided in the ``hclk`` domain only and carried
+       to the core by a clear request and acknowledge. No command crosses
+       while it runs, and the core waits 32 cycles after its reset before
+       taking a command.
+     - ``+test=joint`` (core reset released just before ``hresetn`` falls,
+       across ``hclk`` phases)
+   * - S3
+     - With the ready outputs gated by the raw asynchronous reset,
+       ``core_rst_n`` falling just before an edge pulls ``feat_ready`` low
+       inside the setup window of the upstream block, which can then lose or
+       repeat a beat. Neither RTL simulation nor static timing shows it.
+     - high
+     - Readys are registers cleared from the early stage of the reset
+       synchronizer, one cycle before the logic behind them is reset, and
+       raised only after that logic has left reset.
+     - ``+test=resets`` (readys change only at ``core_clk`` edges and fall
+       before the logic enters reset), ready outputs timed as registers
+   * - S4
+     - Group 1 runs, software commits group 2's bias and then, while that
+       commit waits, writes and commits group 3's bias. If the registers
+       are the held data, group 2 gets group 3's bias, and the second toggle
+       cancels the first so that both commits vanish.
+     - medium
+     - A command copies the registers into a separate held set, and the
+       registers stay writable. A second command while one is pending gets
+       an ERROR response and changes nothing. STATUS shows CMD_PENDING.
+     - ``+test=ahb``
