@@ -48,7 +48,7 @@ module dcn_interpolate
     return {parity ^ carry_in, carry_out, 1'b0};
   endfunction
 
-  // Kogge-Stone adder, because the default adder mapping ripples
+  // Kogge-Stone adder, written out so that mapping keeps a logarithmic carry path
   function automatic logic [11:0] add(logic [23:0] rows);
     logic [11:0] half_sum;
     logic [11:0] carry_generate;
@@ -72,12 +72,12 @@ module dcn_interpolate
   // horizontal blend of both rows
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < SLICE_CHANNELS; channel++) begin
-      logic [11:0] upper;
-      logic [11:0] lower;
-      upper = add(reduce_three(blend_rows(12'($signed(neighbour_00[8*channel+:8])), 12'($signed(neighbour_01[8*channel+:8])), frac_col)));
-      lower = add(reduce_three(blend_rows(12'($signed(neighbour_10[8*channel+:8])), 12'($signed(neighbour_11[8*channel+:8])), frac_col)));
-      upper_q[channel] <= upper[9:0];
-      lower_q[channel] <= lower[9:0];
+      logic [35:0] upper_rows;
+      logic [35:0] lower_rows;
+      upper_rows = blend_rows(12'($signed(neighbour_00[8*channel+:8])), 12'($signed(neighbour_01[8*channel+:8])), frac_col);
+      lower_rows = blend_rows(12'($signed(neighbour_10[8*channel+:8])), 12'($signed(neighbour_11[8*channel+:8])), frac_col);
+      upper_q[channel] <= 10'(add(reduce_three(upper_rows)));
+      lower_q[channel] <= 10'(add(reduce_three(lower_rows)));
     end
     frac_row_q <= frac_row;
   end
@@ -85,9 +85,9 @@ module dcn_interpolate
   // vertical blend, rounding constant as a fourth row
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < SLICE_CHANNELS; channel++) begin
-      logic [11:0] total;
-      total = add(reduce_four(blend_rows(12'($signed(upper_q[channel])), 12'($signed(lower_q[channel])), frac_row_q), 12'd8));
-      vector[8*channel+:8] <= total[11:4];
+      logic [35:0] rows;
+      rows = blend_rows(12'($signed(upper_q[channel])), 12'($signed(lower_q[channel])), frac_row_q);
+      vector[8*channel+:8] <= 8'(add(reduce_four(rows, 12'd8)) >> 4);
     end
   end
 

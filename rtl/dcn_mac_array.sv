@@ -14,7 +14,7 @@ module dcn_mac_array
 
   localparam int LEVELS = 6;
 
-  // The products and four levels run before the middle register, the last two with the final add.
+  // the products and four levels run before the middle register, the last two with the final add
   localparam int REGISTER_LEVEL = 4;
 
   // rows taken per compressor, 4 on a 4:2 level and 3 on a 3:2 level
@@ -34,23 +34,12 @@ module dcn_mac_array
     return count;
   endfunction
 
-  function automatic int level_offset(int level);
-    int offset;
-    offset = 0;
-    for (int step = 1; step < level; step++) begin
-      offset += rows_after(step);
-    end
-    return offset;
-  endfunction
-
-  localparam int TREE_ROWS = level_offset(LEVELS + 1);
   localparam int MIDDLE_ROWS = rows_after(REGISTER_LEVEL);
-  localparam int MIDDLE_OFFSET = level_offset(REGISTER_LEVEL);
 
   // Baugh-Wooley sign correction of the eight products, 8 * (2^8 - 2^15) modulo the sum width
   localparam logic [MAC_WIDTH-1:0] SIGN_OFFSET = MAC_WIDTH'(SLICE_CHANNELS * (256 - 32768));
 
-  // Kogge-Stone carry tree, because the default adder mapping ripples
+  // Kogge-Stone carry tree, written out so that mapping keeps a logarithmic carry path
   function automatic logic [MAC_WIDTH-1:0] add(logic [MAC_WIDTH-1:0] first, logic [MAC_WIDTH-1:0] second);
     logic [MAC_WIDTH-1:0] half_sum;
     logic [MAC_WIDTH-1:0] carry_generate;
@@ -81,11 +70,10 @@ module dcn_mac_array
 
   for (genvar channel = 0; channel < OUT_CHANNELS; channel++) begin : g_channel
     logic [PRODUCT_ROWS-1:0][MAC_WIDTH-1:0] products;
-    logic [TREE_ROWS-1:0][MAC_WIDTH-1:0]    tree;
-    logic [MIDDLE_ROWS-1:0][MAC_WIDTH-1:0] middle_q;
+    logic [MIDDLE_ROWS-1:0][MAC_WIDTH-1:0]  middle_q;
 
     // partial products
-    // Bits that pair a sign bit with a magnitude bit are inverted, so no row needs sign extension.
+    // bits that pair a sign bit with a magnitude bit are inverted, which removes all sign extension
     for (genvar product = 0; product < SLICE_CHANNELS; product++) begin : g_product
       for (genvar row = 0; row < 8; row++) begin : g_row
         localparam logic [7:0] INVERT = (row == 7) ? 8'h7f : 8'h80;
@@ -106,17 +94,16 @@ module dcn_mac_array
     for (genvar level = 1; level <= LEVELS; level++) begin : g_level
       localparam int INPUTS = rows_after(level - 1);
       localparam int GROUPS = INPUTS / level_inputs(level - 1);
-      localparam int SOURCE = level_offset(level - 1);
-      localparam int TARGET = level_offset(level);
 
-      logic [INPUTS-1:0][MAC_WIDTH-1:0] source;
+      logic [INPUTS-1:0][MAC_WIDTH-1:0]              source;
+      logic [rows_after(level)-1:0][MAC_WIDTH-1:0] rows;
 
       if (level == 1) begin : g_products
         assign source = products;
       end else if (level == REGISTER_LEVEL + 1) begin : g_registered
         assign source = middle_q;
       end else begin : g_direct
-        assign source = tree[SOURCE+:INPUTS];
+        assign source = g_level[level-1].rows;
       end
 
       if (level_inputs(level - 1) == 4) begin : g_four
@@ -139,8 +126,8 @@ module dcn_mac_array
                                | (second[MAC_WIDTH-2:0] & third[MAC_WIDTH-2:0]);
           assign carry_in = {inner_carry, 1'b0};
           assign carry_out = (parity[MAC_WIDTH-2:0] & carry_in[MAC_WIDTH-2:0]) | (~parity[MAC_WIDTH-2:0] & fourth[MAC_WIDTH-2:0]);
-          assign tree[TARGET+2*group] = parity ^ carry_in;
-          assign tree[TARGET+2*group+1] = {carry_out, 1'b0};
+          assign rows[2*group] = parity ^ carry_in;
+          assign rows[2*group+1] = {carry_out, 1'b0};
         end
       end else begin : g_three
         for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -154,23 +141,23 @@ module dcn_mac_array
           assign majority = (first[MAC_WIDTH-2:0] & second[MAC_WIDTH-2:0])
                             | (first[MAC_WIDTH-2:0] & third[MAC_WIDTH-2:0])
                             | (second[MAC_WIDTH-2:0] & third[MAC_WIDTH-2:0]);
-          assign tree[TARGET+2*group] = first ^ second ^ third;
-          assign tree[TARGET+2*group+1] = {majority, 1'b0};
+          assign rows[2*group] = first ^ second ^ third;
+          assign rows[2*group+1] = {majority, 1'b0};
         end
       end
 
       for (genvar rest = 0; rest < INPUTS - level_inputs(level - 1) * GROUPS; rest++) begin : g_pass
-        assign tree[TARGET+2*GROUPS+rest] = source[level_inputs(level - 1)*GROUPS+rest];
+        assign rows[2*GROUPS+rest] = source[level_inputs(level - 1)*GROUPS+rest];
       end
     end
 
     always_ff @(posedge clk) begin
-      middle_q <= tree[MIDDLE_OFFSET+:MIDDLE_ROWS];
+      middle_q <= g_level[REGISTER_LEVEL].rows;
     end
 
     // final add
     always_ff @(posedge clk) begin
-      sum_data[MAC_WIDTH*channel+:MAC_WIDTH] <= add(tree[TREE_ROWS-2], tree[TREE_ROWS-1]);
+      sum_data[MAC_WIDTH*channel+:MAC_WIDTH] <= add(g_level[LEVELS].rows[0], g_level[LEVELS].rows[1]);
     end
   end
 

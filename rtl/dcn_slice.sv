@@ -28,7 +28,7 @@ module dcn_slice
   output logic [3:0]                        scan_out
 );
 
-  // Entries of each tap line are indexed by cycles after the input register.
+  // tap lines are indexed by cycles after the input register
   localparam int FRAC_DELAY = 4;
   localparam int WEIGHT_DELAY = 5;
   localparam int VECTOR_DELAY = 6;
@@ -86,7 +86,7 @@ module dcn_slice
     waddr_line <= {waddr_line[WEIGHT_DELAY-1:0], tap_waddr};
   end
 
-  // A hit takes its vector from the store, so only misses read the window.
+  // only misses read the window, a hit takes its vector from the store
   dcn_window u_window (
     .clk          (core_clk),
     .write_valid  (win_valid_q),
@@ -147,7 +147,7 @@ module dcn_slice
 
   assign scan_out = '0;
 
-  // The weight macro has one port, so a weight load must never meet a tap read.
+  // the weight macro has a single port, and a weight load never overlaps a tap
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !(wgt_valid_q && valid_line[WEIGHT_DELAY]));
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n) sum_valid || sum_data == '0);

@@ -41,7 +41,7 @@ module dcn_vector_store
   end
 
   // vector select
-  // An idle slot loads zeros so that the MAC sums are exactly zero without a gate on the output.
+  // idle cycles load zeros, which makes every mac sum exactly zero while sum_valid is low
   assign use_store = valid && hit;
   assign use_interpolated = valid && !hit;
 
