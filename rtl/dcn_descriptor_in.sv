@@ -33,15 +33,6 @@ module dcn_descriptor_in (
   assign accept = desc_valid && desc_ready;
   assign desc_accept = accept;
 
-  // pixel record, sampled every cycle so only pix_valid and the spacing see the late accept
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      pix_valid <= 1'b0;
-    end else begin
-      pix_valid <= accept;
-    end
-  end
-
   // pixel position, stepped one cycle after the acceptance
   logic [6:0]  x;
   logic [6:0]  x_left;
@@ -53,6 +44,26 @@ module dcn_descriptor_in (
 
   assign pass_end = x_left == 7'd0;
   assign last_pass = pass == cfg_passes - 3'd1;
+
+  // pixel record, sampled every cycle so only pix_valid and the spacing see the late accept
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      pix_valid <= 1'b0;
+    end else begin
+      pix_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pix_desc <= desc_data;
+    pix_x <= x;
+    pix_width_m1 <= cfg_width_m1;
+    pix_base <= base;
+    pix_pass <= pass;
+    pix_first_pass <= pass == 3'd0;
+    pix_last_pass <= last_pass;
+    pix_pass_start <= x == 7'd0;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!reset_n || group_clear) begin
@@ -76,26 +87,15 @@ module dcn_descriptor_in (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    pix_desc <= desc_data;
-    pix_x <= x;
-    pix_width_m1 <= cfg_width_m1;
-    pix_base <= base;
-    pix_pass <= pass;
-    pix_first_pass <= pass == 3'd0;
-    pix_last_pass <= last_pass;
-    pix_pass_start <= x == 7'd0;
-  end
-
-  // window margin = written columns - accepted pixels, both counted from the group start; it takes the
-  // acceptance one cycle late, which the spacing covers
+  // window margin is written columns minus accepted pixels since the group start. It takes the
+  // acceptance one cycle late, which the spacing covers.
   logic [7:0] window_margin;
   logic [3:0] reach;
   logic       window_ok;
 
-  // a pixel that reaches column W-1 also reads the zero-weight neighbour in slot base+W, which is
-  // column 0 of the next pass, so that column must be complete too or its write can meet the read
-  // in one cycle; the last pass of the group has no next column
+  // a pixel that reaches column W-1 also reads the zero-weight neighbour in slot base+W, which holds
+  // column 0 of the next pass. That column must be complete before acceptance, or its write can meet
+  // the read in one cycle. The last pass of the group has no next column.
   logic group_last_pass;
 
   assign group_last_pass = last_pass && tile_left == 12'd0;

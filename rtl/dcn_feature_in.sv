@@ -41,12 +41,12 @@ module dcn_feature_in
     DRAIN = 2'd3
   } group_state_t;
 
-  // a beat is written 3 cycles after acceptance and a pixel's last tap reads 17 cycles after its own,
-  // so a pixel counts as read 13 cycles after acceptance and the two registers behind the count
-  // hold a slot overwrite to at least 16 cycles after it
+  // a pixel counts as read 13 cycles after acceptance and the margin and ready registers add two more,
+  // so an overwriting beat is accepted 16 cycles after the pixel at the earliest and written at 19,
+  // after the pixel's last tap read at 17
   localparam int READ_DELAY = 13;
 
-  // IDLE follows one cycle after the last result
+  // counted from the registered acceptance, so IDLE starts one cycle after the last result
   localparam logic [5:0] FLIGHT_CYCLES = 6'(RESULT_LATENCY - 1);
 
   group_state_t state;
@@ -148,7 +148,7 @@ module dcn_feature_in
   assign tile_left_next = pass_end && pass_left == 3'd0 ? tile_left - 12'd1 : tile_left;
   assign next_last_column = column_left_next == 7'd0 && pass_left_next == 3'd0 && tile_left_next == 12'd0;
 
-  // slot overwrite gate: gate_margin = read_done_pixels + 128 - gl, gate_left = W-1 - column of gl-128 in its pass
+  // slot overwrite gate, with gate_margin = read pixels + 128 - gl and gate_left = W-1 - column of gl-128 in its pass
   logic       wrapped;
   logic [6:0] gate_left;
   logic [7:0] gate_margin;
@@ -233,8 +233,8 @@ module dcn_feature_in
     end
   end
 
-  // ready, one cycle ahead; the gate flags describe gl and gl+1 one cycle late, so a beat within
-  // two cycles of a column step takes the gl+1 flag
+  // ready is computed one cycle ahead. The gate flags describe gl and gl+1 one cycle late, so a beat
+  // within two cycles of a column step takes the gl+1 flag.
   logic ready_next;
   logic gate_ok;
 

@@ -9,12 +9,73 @@ module dcn_modulate
   input  logic                                         side_last,
   output logic                                         mod_valid,
   output logic                                         mod_last,
-  output logic [OUT_CHANNELS-1:0][SLICE_SUM_WIDTH-1:0] mod_data
+  output logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0]   mod_sum,
+  output logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0]   mod_carry,
+  output logic [OUT_CHANNELS-1:0]                      mod_round
 );
 
-  localparam int PRODUCT_WIDTH = SLICE_SUM_WIDTH + 9;
+  // rows are as wide as the tap sum plus the byte that the rounding drops
+  localparam int WIDTH = TAP_SUM_WIDTH + 8;
+  localparam int ROWS = 9;
+  localparam int LEFT = 2;
 
-  logic [OUT_CHANNELS-1:0][SLICE_SUM_WIDTH-1:0] scaled;
+  logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0] upper_sum;
+  logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0] upper_carry;
+  logic [OUT_CHANNELS-1:0]                    byte_carry;
+
+  // carry-save reduction, three rows into two per level
+  function automatic logic [LEFT-1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows_in);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    int                         count;
+    int                         produced;
+
+    rows = rows_in;
+    count = ROWS;
+    for (int level = 0; level < ROWS; level++) begin
+      if (count > LEFT) begin
+        next = '0;
+        produced = 0;
+        for (int i = 0; i + 2 < ROWS; i = i + 3) begin
+          if (i + 2 < count) begin
+            next[produced] = rows[i] ^ rows[i+1] ^ rows[i+2];
+            next[produced+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+            produced = produced + 2;
+          end
+        end
+        for (int i = 0; i < ROWS; i++) begin
+          if (i >= count - count % 3 && i < count) begin
+            next[produced] = rows[i];
+            produced = produced + 1;
+          end
+        end
+        rows = next;
+        count = produced;
+      end
+    end
+    return rows[LEFT-1:0];
+  endfunction
+
+  // The product S * m + 128 leaves this stage in carry-save form. The accumulator adds the
+  // two halves above bit 8 and the carry out of the low byte, which is exactly (S * m + 128) >>> 8.
+  always_comb begin
+    for (int o = 0; o < OUT_CHANNELS; o++) begin
+      logic signed [SLICE_SUM_WIDTH-1:0] value;
+      logic [WIDTH-1:0]                  value_wide;
+      logic [ROWS-1:0][WIDTH-1:0]        rows;
+      logic [LEFT-1:0][WIDTH-1:0]        reduced;
+      value = slice_sum_data[o];
+      value_wide = WIDTH'(value);
+      for (int k = 0; k < 8; k++) begin
+        rows[k] = side_m[k] ? value_wide << k : '0;
+      end
+      rows[8] = WIDTH'(128);
+      reduced = compress(rows);
+      upper_sum[o] = reduced[0][WIDTH-1:8];
+      upper_carry[o] = reduced[1][WIDTH-1:8];
+      byte_carry[o] = 9'(reduced[0][7:0]) + 9'(reduced[1][7:0]) > 9'd255;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -26,19 +87,10 @@ module dcn_modulate
     end
   end
 
-  // m carries eight fraction bits, rounded half up
-  always_comb begin
-    for (int o = 0; o < OUT_CHANNELS; o++) begin
-      logic signed [PRODUCT_WIDTH-1:0] sum_wide;
-      logic signed [PRODUCT_WIDTH-1:0] m_wide;
-      sum_wide = PRODUCT_WIDTH'(signed'(slice_sum_data[o]));
-      m_wide = PRODUCT_WIDTH'(side_m);
-      scaled[o] = SLICE_SUM_WIDTH'((sum_wide * m_wide + PRODUCT_WIDTH'(128)) >>> 8);
-    end
-  end
-
   always_ff @(posedge core_clk) begin
-    mod_data <= scaled;
+    mod_sum <= upper_sum;
+    mod_carry <= upper_carry;
+    mod_round <= byte_carry;
   end
 
   // the last tap of a pixel always carries a slice sum
