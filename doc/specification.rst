@@ -352,11 +352,12 @@ macros once. The neighbourhood reads rows r and r + 1 (modulo 8) and slots s
 and s + 1 (modulo 128), which differ in both parities, so each bank is read
 once. Only the addressed macro of a bank is enabled for a read.
 
-Flow control keeps a read with a nonzero weight and a write of the same macro
-address apart in time. The zero-weight neighbour of a sample on the last tile
-column reads the slot after the tile, which belongs to the next pass (or to
-column 0 when W = 128). That read is not protected and may meet a write of
-the same address, and the forced zero term discards its data.
+Flow control keeps every window read and a write of the same macro address
+apart in time. The zero-weight neighbour of a sample on the last tile column
+reads the slot after the tile, which belongs to column 0 of the next pass (or
+to column 0 of the same pass when W = 128). The descriptor gate therefore
+waits for that column as well, so even a read whose data is discarded never
+meets a write.
 
 Weight, vector and partial-sum storage
 --------------------------------------
@@ -488,6 +489,10 @@ accepted when all of the following hold:
 * The window columns up to min(x + 9, W - 1) of its pass have been written,
   that is, g > (nP + p)W + min(x + 9, W - 1). A column counts as written when
   its eighth beat has been accepted.
+* If x + 9 reaches W - 1 and the pass is not the last of the group, column 0
+  of the next pass has been written as well, because the right neighbour of a
+  sample on column W - 1 is read from its slot. This delays only the first
+  descriptors of a pass with W up to 9 and leaves the throughput unchanged.
 
 A column's last beat is written three edges after its acceptance, and the
 first window read of a descriptor accepted at a later edge comes nine edges

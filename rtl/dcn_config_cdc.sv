@@ -62,16 +62,31 @@ module dcn_config_cdc (
   end
 
   // handshake state survives a core reset alone, only the joint clear touches it
+  logic       taken_toggle;
+  logic [2:0] taken_delay;
+
   always_ff @(posedge core_clk) begin
     clear_acknowledge <= clear_request_seen;
     if (clear_request_seen) begin
-      acknowledge_toggle <= 1'b0;
+      taken_toggle <= 1'b0;
     end else if (cmd_take) begin
-      acknowledge_toggle <= !acknowledge_toggle;
+      taken_toggle <= !taken_toggle;
     end
   end
 
-  assign cmd_valid = reset_n && guard_done && !clear_request_seen && !clear_acknowledge && (request_seen != acknowledge_toggle);
+  // the acknowledge trails the take by three cycles so that the group and load
+  // status, which cross on their own synchronizers, change before it in hclk
+  always_ff @(posedge core_clk) begin
+    if (clear_request_seen) begin
+      taken_delay <= 3'd0;
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      taken_delay <= {taken_delay[1:0], taken_toggle};
+      acknowledge_toggle <= taken_delay[2];
+    end
+  end
+
+  assign cmd_valid = reset_n && guard_done && !clear_request_seen && !clear_acknowledge && (request_seen != taken_toggle);
   assign cmd_commit = held_commit;
   assign cmd_load = held_load;
 

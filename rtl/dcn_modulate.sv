@@ -16,12 +16,18 @@ module dcn_modulate
 
   // rows are as wide as the tap sum plus the byte that the rounding drops
   localparam int WIDTH = TAP_SUM_WIDTH + 8;
-  localparam int ROWS = 9;
+  localparam int ROWS = 7;
   localparam int LEFT = 2;
+  localparam int DIGITS = 5;
+  localparam int ROW_WIDTH = SLICE_SUM_WIDTH + 2;
 
   logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0] upper_sum;
   logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0] upper_carry;
   logic [OUT_CHANNELS-1:0]                    byte_carry;
+  logic [DIGITS-1:0]                          digit_one;
+  logic [DIGITS-1:0]                          digit_two;
+  logic [DIGITS-1:0]                          digit_negative;
+  logic [WIDTH-1:0]                           negate_row;
 
   // carry-save reduction, three rows into two per level
   function automatic logic [LEFT-1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows_in);
@@ -58,18 +64,55 @@ module dcn_modulate
 
   // The product S * m + 128 leaves this stage in carry-save form. The accumulator adds the
   // two halves above bit 8 and the carry out of the low byte, which is exactly (S * m + 128) >>> 8.
+  // Booth rows flip their sign bit, which adds 2^22 at each row position. The correction
+  // takes the offsets back and shares a row with the rounding constant 128.
+  function automatic logic [WIDTH-1:0] booth_correction();
+    logic [WIDTH-1:0] offsets;
+    offsets = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      offsets = offsets + (WIDTH'(1) << (ROW_WIDTH - 1 + 2 * k));
+    end
+    return '0 - offsets;
+  endfunction
+
+  localparam logic [WIDTH-1:0] CONSTANT_ROW = booth_correction() | WIDTH'(128);
+
+  // radix-4 digits of the unsigned m
+  always_comb begin
+    logic [10:0] m_bits;
+    m_bits = {2'b00, side_m, 1'b0};
+    negate_row = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      logic [2:0] window;
+      window = m_bits[2*k +: 3];
+      digit_one[k] = window[1] ^ window[0];
+      digit_two[k] = (window == 3'b100) || (window == 3'b011);
+      digit_negative[k] = window[2] && (window[1:0] != 2'b11);
+      negate_row[2*k] = digit_negative[k];
+    end
+  end
+
+  // The product S * m + 128 leaves this stage in carry-save form. The accumulator adds the
+  // two halves above bit 8 and the carry out of the low byte, which is exactly (S * m + 128) >>> 8.
   always_comb begin
     for (int o = 0; o < OUT_CHANNELS; o++) begin
       logic signed [SLICE_SUM_WIDTH-1:0] value;
-      logic [WIDTH-1:0]                  value_wide;
+      logic [ROW_WIDTH-1:0]              single;
+      logic [ROW_WIDTH-1:0]              double;
       logic [ROWS-1:0][WIDTH-1:0]        rows;
       logic [LEFT-1:0][WIDTH-1:0]        reduced;
       value = slice_sum_data[o];
-      value_wide = WIDTH'(value);
-      for (int k = 0; k < 8; k++) begin
-        rows[k] = side_m[k] ? value_wide << k : '0;
+      single = ROW_WIDTH'(value);
+      double = single << 1;
+      for (int k = 0; k < DIGITS; k++) begin
+        logic [ROW_WIDTH-1:0] magnitude;
+        logic [ROW_WIDTH-1:0] signed_row;
+        magnitude = digit_one[k] ? single : (digit_two[k] ? double : '0);
+        signed_row = digit_negative[k] ? ~magnitude : magnitude;
+        rows[k] = WIDTH'(signed_row ^ {1'b1, {(ROW_WIDTH-1){1'b0}}}) << (2 * k);
       end
-      rows[8] = WIDTH'(128);
+      rows[DIGITS] = negate_row;
+      rows[DIGITS+1] = CONSTANT_ROW;
       reduced = compress(rows);
       upper_sum[o] = reduced[0][WIDTH-1:8];
       upper_carry[o] = reduced[1][WIDTH-1:8];

@@ -79,7 +79,7 @@ module dcn_quantize
     // Columns are tested in whole pixels from x (reach), so every bound is a constant or a
     // three-bit compare that runs beside the column adder.
     assign col_frac = dx[1:0];
-    assign reach = 9'(dx[9:2]) + 9'(KX - 1);
+    assign reach = 9'(signed'(dx[9:2])) + 9'(KX - 1);
     assign far_left = reach < -9'sd8;
     assign far_right = (reach > 9'sd8) || ((reach == 9'sd8) && (col_frac != 2'd0));
     assign edge_left = near_left && reach[8] && (reach[2:0] <= ~pix_x[2:0]);

@@ -14,15 +14,78 @@ module dcn_requantize
   output logic [OUT_CHANNELS-1:0]                 scaled_low
 );
 
-  localparam int HALF_WIDTH = PSUM_WIDTH + 8;
-  localparam int PRODUCT_WIDTH = PSUM_WIDTH + 16;
+  localparam int WIDTH = PSUM_WIDTH + 16;
+  localparam int ROWS = 11;
+  localparam int DIGITS = 9;
+  localparam int ROW_WIDTH = PSUM_WIDTH + 2;
+  localparam int LEFT = 3;
 
-  logic                                       product_valid;
-  logic                                       rounded_valid;
-  logic [OUT_CHANNELS-1:0][HALF_WIDTH-1:0]    product_low;
-  logic [OUT_CHANNELS-1:0][HALF_WIDTH-1:0]    product_high;
-  logic [OUT_CHANNELS-1:0][PRODUCT_WIDTH-1:0] rounded;
-  logic [PRODUCT_WIDTH-1:0]                   round_bit;
+  logic                                            product_valid;
+  logic                                            rounded_valid;
+  logic [OUT_CHANNELS-1:0][LEFT-1:0][WIDTH-1:0]    partial;
+  logic [OUT_CHANNELS-1:0][LEFT-1:0][WIDTH-1:0]    partial_q;
+  logic [OUT_CHANNELS-1:0][WIDTH-1:0]              rounded;
+  logic [OUT_CHANNELS-1:0][WIDTH-1:0]              rounded_q;
+  logic [WIDTH-1:0]                                constant_row;
+  logic [DIGITS-1:0]                               digit_one;
+  logic [DIGITS-1:0]                               digit_two;
+  logic [DIGITS-1:0]                               digit_negative;
+  logic [WIDTH-1:0]                                negate_row;
+  logic [OUT_CHANNELS-1:0][10:0]                   shifted_value;
+  logic [OUT_CHANNELS-1:0]                         shifted_high;
+  logic [OUT_CHANNELS-1:0]                         shifted_low;
+
+  // carry-save reduction, three rows into two per level
+  function automatic logic [LEFT-1:0][WIDTH-1:0] compress(input logic [ROWS-1:0][WIDTH-1:0] rows_in);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    int                         count;
+    int                         produced;
+
+    rows = rows_in;
+    count = ROWS;
+    for (int level = 0; level < ROWS; level++) begin
+      if (count > LEFT) begin
+        next = '0;
+        produced = 0;
+        for (int i = 0; i + 2 < ROWS; i = i + 3) begin
+          if (i + 2 < count) begin
+            next[produced] = rows[i] ^ rows[i+1] ^ rows[i+2];
+            next[produced+1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+            produced = produced + 2;
+          end
+        end
+        for (int i = 0; i < ROWS; i++) begin
+          if (i >= count - count % 3 && i < count) begin
+            next[produced] = rows[i];
+            produced = produced + 1;
+          end
+        end
+        rows = next;
+        count = produced;
+      end
+    end
+    return rows[LEFT-1:0];
+  endfunction
+
+  // Kogge-Stone adder, written out so that the carry depth stays logarithmic
+  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic carry_in);
+    logic [WIDTH-1:0] half_sum;
+    logic [WIDTH-1:0] group_generate;
+    logic [WIDTH-1:0] group_propagate;
+
+    half_sum = a ^ b;
+    group_generate = a & b;
+    group_propagate = half_sum;
+    group_generate[0] = group_generate[0] | (half_sum[0] & carry_in);
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      for (int i = WIDTH - 1; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    return half_sum ^ {group_generate[WIDTH-2:0], carry_in};
+  endfunction
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -36,60 +99,104 @@ module dcn_requantize
     end
   end
 
-  // stage 1, the scale as two bytes
-  always_ff @(posedge core_clk) begin
-    if (total_valid) begin
-      for (int o = 0; o < OUT_CHANNELS; o++) begin
-        logic signed [HALF_WIDTH-1:0] value;
-        logic signed [HALF_WIDTH-1:0] scale_low;
-        logic signed [HALF_WIDTH-1:0] scale_high;
-        value = HALF_WIDTH'(signed'(total_data[o]));
-        scale_low = HALF_WIDTH'(cfg_scale[7:0]);
-        scale_high = HALF_WIDTH'(cfg_scale[15:8]);
-        product_low[o] <= value * scale_low;
-        product_high[o] <= value * scale_high;
-      end
+  // Booth rows flip their sign bit, which adds 2^33 at each row position. This constant
+  // takes the offsets back, so that no row needs sign extension.
+  function automatic logic [WIDTH-1:0] booth_correction();
+    logic [WIDTH-1:0] offsets;
+    offsets = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      offsets = offsets + (WIDTH'(1) << (ROW_WIDTH - 1 + 2 * k));
+    end
+    return '0 - offsets;
+  endfunction
+
+  localparam logic [WIDTH-1:0] BOOTH_CORRECTION = booth_correction();
+
+  // The rounding bit sits below bit 31 and the correction above bit 32, so they share a row
+  assign constant_row = BOOTH_CORRECTION | ((cfg_shift == 5'd0) ? '0 : WIDTH'(1) << (cfg_shift - 5'd1));
+
+  // radix-4 digits of the unsigned scale
+  always_comb begin
+    logic [18:0] scale_bits;
+    scale_bits = {2'b00, cfg_scale, 1'b0};
+    negate_row = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      logic [2:0] window;
+      window = scale_bits[2*k +: 3];
+      digit_one[k] = window[1] ^ window[0];
+      digit_two[k] = (window == 3'b100) || (window == 3'b011);
+      digit_negative[k] = window[2] && (window[1:0] != 2'b11);
+      negate_row[2*k] = digit_negative[k];
     end
   end
 
-  // stage 2, product and rounding bit
-  assign round_bit = (cfg_shift == 5'd0) ? '0 : PRODUCT_WIDTH'(1) << (cfg_shift - 5'd1);
-
-  always_ff @(posedge core_clk) begin
-    if (product_valid) begin
-      for (int o = 0; o < OUT_CHANNELS; o++) begin
-        logic signed [HALF_WIDTH-1:0]    low_term;
-        logic signed [HALF_WIDTH-1:0]    high_term;
-        logic signed [PRODUCT_WIDTH-1:0] low_wide;
-        logic signed [PRODUCT_WIDTH-1:0] high_wide;
-        low_term = product_low[o];
-        high_term = product_high[o];
-        low_wide = PRODUCT_WIDTH'(low_term);
-        high_wide = PRODUCT_WIDTH'(high_term) << 8;
-        rounded[o] <= low_wide + high_wide + round_bit;
+  // stage 1, nine Booth rows and two constant rows reduced to three rows
+  always_comb begin
+    for (int o = 0; o < OUT_CHANNELS; o++) begin
+      logic signed [PSUM_WIDTH-1:0] value;
+      logic [ROW_WIDTH-1:0]         single;
+      logic [ROW_WIDTH-1:0]         double;
+      logic [ROWS-1:0][WIDTH-1:0]   rows;
+      value = total_data[o];
+      single = ROW_WIDTH'(value);
+      double = single << 1;
+      for (int k = 0; k < DIGITS; k++) begin
+        logic [ROW_WIDTH-1:0] magnitude;
+        logic [ROW_WIDTH-1:0] signed_row;
+        magnitude = digit_one[k] ? single : (digit_two[k] ? double : '0);
+        signed_row = digit_negative[k] ? ~magnitude : magnitude;
+        rows[k] = WIDTH'(signed_row ^ {1'b1, {(ROW_WIDTH-1){1'b0}}}) << (2 * k);
       end
+      rows[DIGITS] = negate_row;
+      rows[DIGITS+1] = constant_row;
+      partial[o] = compress(rows);
     end
   end
 
-  // stage 3, shift and zero point
+  // The stage registers load every cycle. Their inputs only change with a new pixel,
+  // because the pass-add register holds, so they spend no enable.
   always_ff @(posedge core_clk) begin
-    if (rounded_valid) begin
-      for (int o = 0; o < OUT_CHANNELS; o++) begin
-        logic signed [PRODUCT_WIDTH-1:0] rounded_term;
-        logic signed [PRODUCT_WIDTH-1:0] shifted;
-        logic signed [10:0]              near;
-        logic signed [10:0]              zero_point;
-        logic                            fits;
-        rounded_term = rounded[o];
-        shifted = rounded_term >>> cfg_shift;
-        fits = shifted[PRODUCT_WIDTH-1:9] == '0 || shifted[PRODUCT_WIDTH-1:9] == '1;
-        near = 11'(signed'(shifted[9:0]));
-        zero_point = 11'(signed'(cfg_zero_point));
-        scaled_value[o] <= near + zero_point;
-        scaled_high[o] <= !fits && !shifted[PRODUCT_WIDTH-1];
-        scaled_low[o] <= !fits && shifted[PRODUCT_WIDTH-1];
-      end
+    partial_q <= partial;
+  end
+
+  // stage 2, product plus rounding bit
+  always_comb begin
+    for (int o = 0; o < OUT_CHANNELS; o++) begin
+      logic [WIDTH-1:0] sum_bits;
+      logic [WIDTH-1:0] carry_bits;
+      sum_bits = partial_q[o][0] ^ partial_q[o][1] ^ partial_q[o][2];
+      carry_bits = ((partial_q[o][0] & partial_q[o][1]) | (partial_q[o][0] & partial_q[o][2]) | (partial_q[o][1] & partial_q[o][2])) << 1;
+      rounded[o] = prefix_add(sum_bits, carry_bits, 1'b0);
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    rounded_q <= rounded;
+  end
+
+  // stage 3, shift and zero point; a shifted value outside ten bits saturates anyway
+  always_comb begin
+    for (int o = 0; o < OUT_CHANNELS; o++) begin
+      logic signed [WIDTH-1:0] rounded_term;
+      logic signed [WIDTH-1:0] shifted;
+      logic signed [10:0]      near;
+      logic signed [10:0]      zero_point;
+      logic                    fits;
+      rounded_term = rounded_q[o];
+      shifted = rounded_term >>> cfg_shift;
+      fits = shifted[WIDTH-1:9] == '0 || shifted[WIDTH-1:9] == '1;
+      near = 11'(signed'(shifted[9:0]));
+      zero_point = 11'(signed'(cfg_zero_point));
+      shifted_value[o] = near + zero_point;
+      shifted_high[o] = !fits && !shifted[WIDTH-1];
+      shifted_low[o] = !fits && shifted[WIDTH-1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    scaled_value <= shifted_value;
+    scaled_high <= shifted_high;
+    scaled_low <= shifted_low;
   end
 
 endmodule

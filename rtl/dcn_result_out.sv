@@ -18,9 +18,11 @@ module dcn_result_out
     for (int o = 0; o < OUT_CHANNELS; o++) begin
       logic signed [10:0] value;
       value = scaled_value[o];
-      if (scaled_high[o] || value > 11'sd127) begin
+      if (scaled_low[o]) begin
+        clamped[o] = 8'h80;
+      end else if (scaled_high[o] || value > 11'sd127) begin
         clamped[o] = 8'h7f;
-      end else if (scaled_low[o] || value < -11'sd128) begin
+      end else if (value < -11'sd128) begin
         clamped[o] = 8'h80;
       end else begin
         clamped[o] = value[7:0];

@@ -430,7 +430,9 @@ module nickeline_dcn
   logic [OUT_CHANNELS-1:0][SLICE_SUM_WIDTH-1:0] slice_sum_data;
   logic                                         mod_valid;
   logic                                         mod_last;
-  logic [OUT_CHANNELS-1:0][SLICE_SUM_WIDTH-1:0] mod_data;
+  logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0]   mod_sum;
+  logic [OUT_CHANNELS-1:0][TAP_SUM_WIDTH-1:0]   mod_carry;
+  logic [OUT_CHANNELS-1:0]                      mod_round;
 
   dcn_slice_sum u_slice_sum (
     .core_clk        (core_clk),
@@ -450,7 +452,9 @@ module nickeline_dcn
     .side_last       (side_last),
     .mod_valid       (mod_valid),
     .mod_last        (mod_last),
-    .mod_data        (mod_data)
+    .mod_sum         (mod_sum),
+    .mod_carry       (mod_carry),
+    .mod_round       (mod_round)
   );
 
   // tap sum, partial sums and requantization
@@ -468,7 +472,9 @@ module nickeline_dcn
     .core_rst_n (reset_n),
     .mod_valid  (mod_valid),
     .mod_last   (mod_last),
-    .mod_data   (mod_data),
+    .mod_sum    (mod_sum),
+    .mod_carry  (mod_carry),
+    .mod_round  (mod_round),
     .acc_final  (acc_final),
     .acc_data   (acc_data)
   );

@@ -1,0 +1,1844 @@
+`timescale 1ns/1ps
+
+module nickeline_dcn_tb;
+
+  import dcn_bench_pkg::*;
+
+  localparam int KIND_WEIGHT = 0;
+  localparam int KIND_WINDOW = 1;
+
+  // clocks and resets
+
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  real core_period = 0.937;
+  longint core_period_ps = 937;
+  real hclk_period = 2.5;
+  real hclk_phase = 0.0;
+  real core_drive = 0.2;
+  real hclk_drive = 0.5;
+
+  // ports
+
+  logic feat_valid = 1'b0;
+  logic [255:0] feat_data = '0;
+  wire feat_ready;
+  logic desc_valid = 1'b0;
+  logic [255:0] desc_data = '0;
+  wire desc_ready;
+  wire res_valid;
+  wire [31:0] res_data;
+
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd0;
+  logic [31:0] hwdata = '0;
+  logic hready_low = 1'b0;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  // the only slave on this bus, so hready follows hreadyout unless a foreign wait state is modelled
+  assign hready = hready_low ? 1'b0 : hreadyout;
+
+  nickeline_dcn dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .feat_valid(feat_valid),
+    .feat_ready(feat_ready),
+    .feat_data(feat_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+
+  string test_name = "workload";
+  int seed = 1;
+
+  function automatic void finish_bench();
+    bench_log::finish();
+  endfunction
+
+  longint core_edges = 0;
+  longint hclk_edges = 0;
+
+  function automatic void report_error(string message);
+    bench_log::error(message, $realtime, core_edges + 1, hclk_edges + 1);
+  endfunction
+
+  function automatic void bench_stop(string message);
+    report_error(message);
+    finish_bench();
+  endfunction
+
+  // clocks
+
+  bit clocks_ready = 0;
+
+  // whole picoseconds, so that edge times can be predicted exactly
+  initial begin
+    real high;
+    real low;
+    wait (clocks_ready);
+    high = real'(core_period_ps / 2) / 1000.0;
+    low = real'(core_period_ps - core_period_ps / 2) / 1000.0;
+    forever begin
+      #(low);
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(hclk_phase);
+    forever begin
+      #(hclk_period / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+  end
+
+  always @(posedge hclk) begin
+    hclk_edges <= hclk_edges + 1;
+  end
+
+  // core reset synchronizer as the port sees it
+
+  logic sync1 = 1'b1;
+  logic sync2 = 1'b1;
+  logic sync3 = 1'b1;
+  logic ready_allowed = 1'b1;
+  bit core_armed = 0;
+  bit core_in_reset = 0;
+  longint min_take_edge = 0;
+  realtime core_reset_assert_time = 0;
+  int core_reset_count = 0;
+
+  // streams
+
+  typedef struct {
+    logic [255:0] data;
+    int gid;
+    int kind;
+    int index;
+  } beat_t;
+
+  typedef struct {
+    logic [255:0] data;
+    int gid;
+    int index;
+  } descriptor_t;
+
+  typedef struct {
+    longint edge_number;
+    logic [31:0] data;
+    int gid;
+    int index;
+  } expect_t;
+
+  dcn_group group_list [$];
+  beat_t feat_queue [$];
+  descriptor_t desc_queue [$];
+  expect_t expect_queue [$];
+
+  bit feat_fire = 0;
+  bit desc_fire = 0;
+  bit feat_offer = 0;
+  bit desc_offer = 0;
+  bit junk_when_idle = 1;
+  int feat_stall_percent = 0;
+  int desc_stall_percent = 0;
+  int desc_gap_percent = 0;
+  int desc_gap_max = 1;
+  int desc_gap_left = 0;
+  bit feat_hold = 0;
+  bit desc_hold = 0;
+  int pause_gid = -1;
+  int pause_index = -1;
+  int pause_cycles = 0;
+
+  longint last_desc_edge = -1000;
+  longint last_group_end_edge = -1000;
+  int live_hint = 0;
+  int next_load_id = 0;
+  int results_checked = 0;
+  int pixels_accepted = 0;
+
+  dcn_config_t applied_cfg;
+
+  function automatic dcn_group current_group();
+    for (int i = live_hint; i < group_list.size(); i++) begin
+      dcn_group g;
+      g = group_list[i];
+      if (g.done || g.aborted) begin
+        if (i == live_hint) begin
+          live_hint++;
+        end
+        continue;
+      end
+      if (g.load_issued) begin
+        return g;
+      end
+      return null;
+    end
+    return null;
+  endfunction
+
+  // a source drops the beats of abandoned groups after its own pop, so an accepted beat is never mistaken
+  bit feat_purge = 0;
+  bit desc_purge = 0;
+
+  function automatic void purge_aborted();
+    feat_purge = 1;
+    desc_purge = 1;
+  endfunction
+
+  function automatic void purge_features();
+    beat_t kept [$];
+    foreach (feat_queue[i]) begin
+      if (!group_list[feat_queue[i].gid].aborted) begin
+        kept.push_back(feat_queue[i]);
+      end
+    end
+    if (kept.size() != feat_queue.size()) begin
+      feat_offer = 0;
+    end
+    feat_queue = kept;
+    feat_purge = 0;
+  endfunction
+
+  function automatic void purge_descriptors();
+    descriptor_t kept [$];
+    foreach (desc_queue[i]) begin
+      if (!group_list[desc_queue[i].gid].aborted) begin
+        kept.push_back(desc_queue[i]);
+      end
+    end
+    if (kept.size() != desc_queue.size()) begin
+      desc_offer = 0;
+    end
+    desc_queue = kept;
+    desc_purge = 0;
+  endfunction
+
+  function automatic void abort_group(dcn_group g, string why);
+    if (g.done || g.aborted) begin
+      return;
+    end
+    g.aborted = 1;
+    $display("NOTE group %0d (%s) abandoned: %s", g.id, g.label, why);
+  endfunction
+
+  // reset_n of the core falls at edge e3: results due after e3 + 1 are lost
+  function automatic void core_reset_asserted(longint e3);
+    expect_t kept [$];
+    longint cut;
+    cut = e3 + 1;
+    foreach (expect_queue[i]) begin
+      if (expect_queue[i].edge_number <= cut) begin
+        kept.push_back(expect_queue[i]);
+      end
+    end
+    expect_queue = kept;
+    foreach (group_list[i]) begin
+      dcn_group g;
+      g = group_list[i];
+      if (!g.load_issued || g.done || g.aborted || !g.started) begin
+        continue;
+      end
+      if (g.desc_accepted == g.pixels() && g.last_desc_edge + LATENCY <= cut) begin
+        continue;
+      end
+      abort_group(g, "core reset");
+    end
+    purge_aborted();
+    last_desc_edge = -1000;
+    core_in_reset = 1;
+  endfunction
+
+  function automatic void core_reset_released(longint f3);
+    min_take_edge = f3 + 32;
+    core_in_reset = 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    sync1 <= core_rst_n;
+    sync2 <= sync1;
+    sync3 <= sync2;
+    ready_allowed <= sync2 && sync3;
+    if (sync3 && !sync2) begin
+      core_reset_asserted(core_edges + 1);
+    end
+    if (!sync3 && sync2) begin
+      core_reset_released(core_edges + 1);
+    end
+    if (!sync3) begin
+      core_armed <= 1;
+    end
+  end
+
+  // feature source
+
+  always @(posedge core_clk) begin
+    #(core_drive);
+    if (feat_fire) begin
+      if (feat_queue.size() > 0) begin
+        void'(feat_queue.pop_front());
+      end
+      feat_offer = 0;
+    end
+    if (feat_purge) begin
+      purge_features();
+    end
+    if (feat_queue.size() == 0) begin
+      feat_offer = 0;
+    end else if (!feat_offer && !feat_hold && !rand_percent(feat_stall_percent)) begin
+      feat_offer = 1;
+    end
+    feat_valid = feat_offer;
+    if (feat_offer) begin
+      feat_data = feat_queue[0].data;
+    end else if (junk_when_idle) begin
+      feat_data = rand256();
+    end
+  end
+
+  // descriptor source
+
+  always @(posedge core_clk) begin
+    #(core_drive);
+    if (desc_fire) begin
+      if (desc_queue.size() > 0) begin
+        void'(desc_queue.pop_front());
+      end
+      desc_offer = 0;
+    end
+    if (desc_purge) begin
+      purge_descriptors();
+    end
+    if (desc_queue.size() == 0) begin
+      desc_offer = 0;
+    end else if (desc_gap_left > 0) begin
+      desc_gap_left--;
+    end else if (!desc_offer && !desc_hold) begin
+      if (pause_cycles > 0 && desc_queue[0].gid == pause_gid && desc_queue[0].index == pause_index) begin
+        desc_gap_left = pause_cycles - 1;
+        pause_cycles = 0;
+        $display("NOTE descriptor pause of %0d cycles before group %0d pixel %0d", desc_gap_left + 1, pause_gid, pause_index);
+      end else if (rand_percent(desc_gap_percent)) begin
+        desc_gap_left = rand_range(1, desc_gap_max) - 1;
+      end else if (!rand_percent(desc_stall_percent)) begin
+        desc_offer = 1;
+      end
+    end
+    desc_valid = desc_offer;
+    if (desc_offer) begin
+      desc_data = desc_queue[0].data;
+    end else if (junk_when_idle) begin
+      desc_data = rand256();
+    end
+  end
+
+  // core monitor
+
+  function automatic void feature_accepted(longint e);
+    beat_t beat;
+    dcn_group g;
+    dcn_group active;
+    beat = feat_queue[0];
+    g = group_list[beat.gid];
+    active = current_group();
+    if (g.aborted) begin
+      return;
+    end
+    if (!g.load_issued) begin
+      report_error($sformatf("feature beat %0d of group %0d accepted without a load command", beat.index, g.id));
+      return;
+    end
+    if (active != g) begin
+      report_error($sformatf("feature beat %0d of group %0d accepted while group %0d is unfinished", beat.index, g.id, (active == null) ? -1 : active.id));
+    end
+    if (beat.kind == KIND_WEIGHT) begin
+      if (beat.index == 0) begin
+        g.first_weight_edge = e;
+        if (e < min_take_edge) begin
+          report_error($sformatf("weight load of group %0d began at cycle %0d, within 32 cycles of the core reset release (cycle %0d)", g.id, e, min_take_edge - 32));
+        end
+        if (e <= last_group_end_edge) begin
+          report_error($sformatf("weight load of group %0d began at cycle %0d, before the previous group drained (last result %0d)", g.id, e, last_group_end_edge));
+        end
+      end
+      g.started = 1;
+      g.weights_accepted++;
+    end else begin
+      if (g.weights_accepted != g.weight_beats()) begin
+        report_error($sformatf("window beat of group %0d accepted after %0d of %0d weight beats", g.id, g.weights_accepted, g.weight_beats()));
+      end
+      g.window_accepted++;
+    end
+  endfunction
+
+  function automatic void descriptor_accepted(longint e);
+    descriptor_t item;
+    dcn_group g;
+    dcn_group active;
+    int pass_index;
+    int x;
+    int reach_col;
+    item = desc_queue[0];
+    g = group_list[item.gid];
+    active = current_group();
+    if (g.aborted) begin
+      return;
+    end
+    if (!g.load_issued || active != g) begin
+      report_error($sformatf("descriptor %0d of group %0d accepted while group %0d is unfinished", item.index, g.id, (active == null) ? -1 : active.id));
+    end
+    if (g.weights_accepted != g.weight_beats()) begin
+      report_error($sformatf("descriptor of group %0d accepted during its weight load (%0d of %0d beats)", g.id, g.weights_accepted, g.weight_beats()));
+    end
+    if (e - last_desc_edge < 9) begin
+      report_error($sformatf("descriptors accepted %0d cycles apart", e - last_desc_edge));
+    end
+    pass_index = item.index / g.width;
+    x = item.index % g.width;
+    reach_col = (x + 9 > g.width - 1) ? g.width - 1 : x + 9;
+    if (g.window_accepted < (pass_index * g.width + reach_col + 1) * 8) begin
+      report_error($sformatf("pixel %0d of group %0d accepted with %0d window beats, its columns need %0d", item.index, g.id, g.window_accepted, (pass_index * g.width + reach_col + 1) * 8));
+    end
+    if (g.desc_accepted == 0) begin
+      g.first_desc_edge = e;
+    end
+    g.last_desc_edge = e;
+    g.desc_accepted++;
+    last_desc_edge = e;
+    pixels_accepted++;
+    if (pass_index % g.passes == g.passes - 1) begin
+      int tile;
+      int slot;
+      tile = pass_index / g.passes;
+      slot = tile * g.width + x;
+      expect_queue.push_back('{e + LATENCY, g.result[slot], g.id, slot});
+    end
+  endfunction
+
+  function automatic void result_seen(longint e, expect_t item, bit present);
+    dcn_group g;
+    g = group_list[item.gid];
+    results_checked++;
+    if (!present) begin
+      report_error($sformatf("group %0d result %0d missing at cycle %0d (expected %08h)", item.gid, item.index, e, item.data));
+    end else if (res_data !== item.data) begin
+      report_error($sformatf("group %0d (%s) tile %0d pixel %0d: expected %08h, got %08h", item.gid, g.label, item.index / g.width, item.index % g.width, item.data, res_data));
+    end
+    if (g.aborted) begin
+      return;
+    end
+    g.results_seen++;
+    if (g.results_seen == g.results()) begin
+      g.done = 1;
+      g.last_result_edge = e;
+      last_group_end_edge = e;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint e;
+    dcn_group active;
+    e = core_edges + 1;
+    feat_fire = 0;
+    desc_fire = 0;
+    if (core_armed && !bench_log::finished) begin
+      if ($isunknown({feat_ready, desc_ready, res_valid})) begin
+        report_error($sformatf("unknown control output feat_ready=%b desc_ready=%b res_valid=%b", feat_ready, desc_ready, res_valid));
+      end
+      if (!ready_allowed && (feat_ready === 1'b1 || desc_ready === 1'b1)) begin
+        report_error($sformatf("ready high while the core is in reset (feat_ready=%b desc_ready=%b)", feat_ready, desc_ready));
+      end
+      active = current_group();
+      if ((feat_ready === 1'b1 || desc_ready === 1'b1) && active == null) begin
+        report_error($sformatf("ready high with no weight load commanded (feat_ready=%b desc_ready=%b)", feat_ready, desc_ready));
+      end
+      if (feat_ready === 1'b1 && active != null) begin
+        active.started = 1;
+      end
+      if (desc_ready === 1'b1 && active != null && active.started && active.weights_accepted < active.weight_beats()) begin
+        report_error($sformatf("desc_ready high during the weight load of group %0d", active.id));
+      end
+      if (res_valid === 1'b1) begin
+        if (expect_queue.size() == 0 || expect_queue[0].edge_number != e) begin
+          report_error($sformatf("unexpected result %08h (next expected at cycle %0d)", res_data, (expect_queue.size() == 0) ? -1 : expect_queue[0].edge_number));
+        end else begin
+          result_seen(e, expect_queue.pop_front(), 1);
+        end
+      end else begin
+        if (res_data !== 32'd0) begin
+          report_error($sformatf("res_data %08h while res_valid is low", res_data));
+        end
+        if (expect_queue.size() > 0 && expect_queue[0].edge_number == e) begin
+          result_seen(e, expect_queue.pop_front(), 0);
+        end
+      end
+      while (expect_queue.size() > 0 && expect_queue[0].edge_number < e) begin
+        result_seen(e, expect_queue.pop_front(), 0);
+      end
+      feat_fire = (feat_valid === 1'b1) && (feat_ready === 1'b1);
+      desc_fire = (desc_valid === 1'b1) && (desc_ready === 1'b1);
+      if (feat_fire) begin
+        feature_accepted(e);
+      end
+      if (desc_fire) begin
+        descriptor_accepted(e);
+      end
+    end
+  end
+
+  // ahb-lite monitor
+
+  bit ahb_armed = 0;
+  bit ahb_reset_applied = 0;
+  bit monitor_data_phase = 0;
+  bit monitor_write = 0;
+  bit monitor_error_second = 0;
+
+  always @(negedge hclk) begin
+    if (ahb_armed && !bench_log::finished) begin
+      if ($isunknown({hreadyout, hresp}) || $isunknown(hrdata)) begin
+        report_error($sformatf("unknown ahb output hreadyout=%b hresp=%b hrdata=%h", hreadyout, hresp, hrdata));
+      end else if (ahb_reset_applied || !monitor_data_phase) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0) begin
+          report_error($sformatf("ahb outside a data phase: hreadyout=%b hresp=%b hrdata=%08h", hreadyout, hresp, hrdata));
+        end
+      end else if (monitor_error_second) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b1 || hrdata !== 32'd0) begin
+          report_error($sformatf("second error cycle: hreadyout=%b hresp=%b hrdata=%08h", hreadyout, hresp, hrdata));
+        end
+      end else if (hreadyout === 1'b0) begin
+        if (hresp !== 1'b1 || hrdata !== 32'd0) begin
+          report_error($sformatf("wait state without an error: hresp=%b hrdata=%08h", hresp, hrdata));
+        end
+      end else if (hresp === 1'b1) begin
+        report_error("error response of one cycle");
+      end else if (monitor_write && hrdata !== 32'd0) begin
+        report_error($sformatf("hrdata %08h in a write data phase", hrdata));
+      end
+    end
+    if (hresetn !== 1'b1) begin
+      if (hresetn === 1'b0) begin
+        ahb_armed = 1;
+      end
+      ahb_reset_applied = 1;
+      monitor_data_phase = 0;
+      monitor_error_second = 0;
+    end else begin
+      ahb_reset_applied = 0;
+      if (monitor_data_phase) begin
+        if (monitor_error_second || hreadyout === 1'b1) begin
+          monitor_data_phase = 0;
+          monitor_error_second = 0;
+        end else begin
+          monitor_error_second = 1;
+        end
+      end
+      if (hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1) begin
+        monitor_data_phase = 1;
+        monitor_write = hwrite;
+        monitor_error_second = 0;
+      end
+    end
+  end
+
+  // ahb-lite master
+
+
+  ahb_t ahb_list [$];
+  bit ahb_busy = 0;
+
+  function automatic ahb_t transfer(bit write, logic [11:0] addr, logic [31:0] wdata = 32'd0,
+                                    logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10, bit sel = 1);
+    return register_model::transfer(write, addr, wdata, size, trans, sel);
+  endfunction
+
+  task automatic drive_idle_bus();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 12'(rand32());
+    hwrite = rand32() & 1;
+    hsize = 3'd2;
+  endtask
+
+  // one master process runs each ahb_list; aligned means the caller already stands just after an hclk edge
+  int ahb_requests = 0;
+  int ahb_served = 0;
+  bit ahb_aligned = 0;
+
+  task automatic ahb_run(bit aligned = 0);
+    if (ahb_busy) begin
+      bench_stop("ahb master used by two threads");
+    end
+    ahb_busy = 1;
+    ahb_aligned = aligned;
+    ahb_requests++;
+    wait (ahb_served == ahb_requests);
+    ahb_busy = 0;
+  endtask
+
+  initial begin
+    forever begin
+      int a;
+      int d;
+      wait (ahb_requests != ahb_served);
+      a = 0;
+      d = -1;
+      while (a < ahb_list.size() || d >= 0) begin
+        if (!ahb_aligned) begin
+          @(posedge hclk);
+          #(hclk_drive);
+        end
+        ahb_aligned = 0;
+        hready_low = 1'b0;
+        if (a < ahb_list.size()) begin
+          hsel = ahb_list[a].sel;
+          haddr = ahb_list[a].addr;
+          htrans = ahb_list[a].trans;
+          hwrite = ahb_list[a].write;
+          hsize = ahb_list[a].size;
+          if (d < 0 && ahb_list[a].hold > 0) begin
+            hready_low = 1'b1;
+            ahb_list[a].hold--;
+          end
+        end else begin
+          drive_idle_bus();
+        end
+        hwdata = (d >= 0 && ahb_list[d].write) ? ahb_list[d].wdata : rand32();
+        @(negedge hclk);
+        if (hresetn !== 1'b1) begin
+          bench_stop("ahb transfer during hresetn");
+        end
+        if (d >= 0 && hreadyout === 1'b1) begin
+          ahb_list[d].error = hresp;
+          ahb_list[d].rdata = hrdata;
+          if (hresp !== ahb_list[d].expect_error) begin
+            report_error($sformatf("ahb %s %03h size %0d data %08h: expected %s, got %s", ahb_list[d].write ? "write" : "read", ahb_list[d].addr, ahb_list[d].size, ahb_list[d].wdata,
+                                   ahb_list[d].expect_error ? "ERROR" : "OKAY", (hresp === 1'b1) ? "ERROR" : "OKAY"));
+          end else if (ahb_list[d].check_data && hrdata !== ahb_list[d].expect_data) begin
+            report_error($sformatf("ahb read %03h: expected %08h, got %08h", ahb_list[d].addr, ahb_list[d].expect_data, hrdata));
+          end
+          d = -1;
+        end
+        if (a < ahb_list.size() && hready === 1'b1) begin
+          if (ahb_list[a].sel && ahb_list[a].trans[1]) begin
+            d = a;
+          end
+          a++;
+        end
+      end
+      @(posedge hclk);
+      #(hclk_drive);
+      drive_idle_bus();
+      hready_low = 1'b0;
+      ahb_served = ahb_requests;
+    end
+  end
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, addr, data));
+    ahb_run();
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(0, addr));
+    ahb_run();
+    data = ahb_list[0].rdata;
+  endtask
+
+  task automatic check_registers();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_list.push_back(transfer(0, ADDR_REQUANT));
+    for (int i = 0; i < 4; i++) begin
+      ahb_list.push_back(transfer(0, ADDR_BIAS0 + 12'(4 * i)));
+    end
+    ahb_list.push_back(transfer(0, ADDR_CTRL));
+    ahb_run();
+  endtask
+
+  task automatic configure(dcn_config_t cfg);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, shape_word(cfg)));
+    ahb_list.push_back(transfer(1, ADDR_REQUANT, requant_word(cfg)));
+    for (int i = 0; i < 4; i++) begin
+      ahb_list.push_back(transfer(1, ADDR_BIAS0 + 12'(4 * i), cfg.bias[i]));
+    end
+    ahb_run();
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit, string what);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if ((status & mask) == value) begin
+        return;
+      end
+    end
+    bench_stop($sformatf("STATUS %08h after %0d reads, waiting for %s", status, limit, what));
+  endtask
+
+  task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    ahb_read(ADDR_STATUS, status);
+    if ((status & mask) != value) begin
+      report_error($sformatf("STATUS %08h, expected bits %08h = %08h (%s)", status, mask, value, what));
+    end
+  endtask
+
+  // one command; the load is for the oldest group not yet loaded
+  task automatic command(bit commit, bit load, dcn_group group = null);
+    wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 4000, "no command pending");
+    register_model::ctrl_expect_error = 0;
+    ahb_write(ADDR_CTRL, {30'd0, load, commit});
+    if (ahb_list[0].error) begin
+      return;
+    end
+    if (commit) begin
+      applied_cfg = register_model::writable;
+    end
+    if (load) begin
+      if (group == null || group.cfg != applied_cfg) begin
+        bench_stop("bench: the loaded group does not use the applied configuration");
+      end
+      while (next_load_id < group.id) begin
+        if (!group_list[next_load_id].aborted && !group_list[next_load_id].done) begin
+          bench_stop($sformatf("bench: group %0d loaded ahead of group %0d", group.id, next_load_id));
+        end
+        next_load_id++;
+      end
+      next_load_id = group.id + 1;
+      group.load_issued = 1;
+      group.load_time = $realtime;
+    end
+  endtask
+
+  // groups
+
+  function automatic dcn_group new_group(dcn_config_t cfg, stimulus_t stim, string label, bit fit = 1);
+    dcn_group g;
+    g = new(group_list.size(), cfg, label);
+    fill_group(g, stim);
+    g.compute_totals();
+    if (fit) begin
+      g.fit_requant(rand_range(60, 400));
+    end
+    g.compute_results();
+    group_list.push_back(g);
+    return g;
+  endfunction
+
+  function automatic void enqueue_group(dcn_group g);
+    for (int b = 0; b < g.weight_beats(); b++) begin
+      feat_queue.push_back('{g.weight_beat(b), g.id, KIND_WEIGHT, b});
+    end
+    foreach (g.window[i]) begin
+      feat_queue.push_back('{g.window[i], g.id, KIND_WINDOW, i});
+    end
+    foreach (g.desc[i]) begin
+      desc_queue.push_back('{g.desc[i], g.id, i});
+    end
+  endfunction
+
+  // configure, command and enqueue one group
+  task automatic start_group(dcn_group g, bit commit = 1);
+    if (commit) begin
+      configure(g.cfg);
+    end
+    enqueue_group(g);
+    command(commit, 1, g);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  function automatic string group_progress(dcn_group g);
+    return $sformatf("group %0d (%s, W=%0d P=%0d H=%0d): weights %0d/%0d, window %0d/%0d, pixels %0d/%0d, results %0d/%0d",
+                     g.id, g.label, g.width, g.passes, g.rows, g.weights_accepted, g.weight_beats(), g.window_accepted,
+                     g.window_beats(), g.desc_accepted, g.pixels(), g.results_seen, g.results());
+  endfunction
+
+  task automatic wait_done(dcn_group g, int limit = 0);
+    longint deadline;
+    if (limit == 0) begin
+      limit = 40 * g.pixels() + 2000;
+    end
+    deadline = core_edges + limit;
+    while (!g.done && !g.aborted) begin
+      @(posedge core_clk);
+      if (core_edges > deadline) begin
+        bench_stop({"timeout: ", group_progress(g)});
+      end
+    end
+  endtask
+
+  task automatic wait_started(dcn_group g, int limit = 3000);
+    longint deadline;
+    deadline = core_edges + limit;
+    while (!g.started && !g.aborted) begin
+      @(posedge core_clk);
+      if (core_edges > deadline) begin
+        bench_stop({"timeout waiting for the load: ", group_progress(g)});
+      end
+    end
+  endtask
+
+  task automatic wait_pixels(dcn_group g, int count);
+    longint deadline;
+    deadline = core_edges + 40 * count + 3000;
+    while (g.desc_accepted < count && !g.done && !g.aborted) begin
+      @(posedge core_clk);
+      if (core_edges > deadline) begin
+        bench_stop({"timeout waiting for pixels: ", group_progress(g)});
+      end
+    end
+  endtask
+
+  task automatic wait_all_done();
+    foreach (group_list[i]) begin
+      if (group_list[i].load_issued) begin
+        wait_done(group_list[i]);
+      end
+    end
+  endtask
+
+  function automatic real taps_per_cycle(dcn_group g);
+    if (g.desc_accepted < 2 || g.last_desc_edge == g.first_desc_edge) begin
+      return 0.0;
+    end
+    return 9.0 * real'(g.desc_accepted - 1) / real'(g.last_desc_edge - g.first_desc_edge);
+  endfunction
+
+  // resets
+
+  // core_rst_n low for the given number of core edges, changed away from any edge
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b0;
+    core_reset_assert_time = $realtime;
+    core_reset_count++;
+    repeat (cycles) @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+  endtask
+
+  // hresetn low for the given number of hclk edges; the bus is idle throughout
+  task automatic hclk_reset(int cycles, bit leave_aligned = 0, bit start_aligned = 0);
+    if (!start_aligned) begin
+      @(posedge hclk);
+      #(hclk_drive);
+    end
+    drive_idle_bus();
+    hresetn = 1'b0;
+    repeat (cycles) @(posedge hclk);
+    #(hclk_drive);
+    hresetn = 1'b1;
+    if (!leave_aligned) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  // the bench view after a joint clear
+  function automatic void joint_clear_taken();
+    register_model::writable = reset_config();
+    applied_cfg = reset_config();
+    foreach (group_list[i]) begin
+      if (group_list[i].load_issued && !group_list[i].started && !group_list[i].done) begin
+        abort_group(group_list[i], "joint reset dropped its pending load");
+      end
+    end
+    purge_aborted();
+  endfunction
+
+  // joint power-on reset and the clear handshake behind it
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    register_model::writable = reset_config();
+    applied_cfg = reset_config();
+    repeat (12) @(posedge hclk);
+    #(hclk_drive);
+    hresetn = 1'b1;
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+    wait_status(32'hF, 0, 200, "power-on clear");
+    check_registers();
+  endtask
+
+  // a small group on the applied configuration shows which configuration the core holds
+  task automatic probe_config(string label);
+    dcn_group g;
+    g = new_group(applied_cfg, stimulus_mixed(), label, 0);
+    enqueue_group(g);
+    command(0, 1, g);
+    wait_done(g);
+  endtask
+
+  // loop counts kept in variables, which stops Verilator from unrolling loops that wait on clocks
+  int group_rounds = 3;
+  int start_rounds = 4;
+  int overlap_rounds = 3;
+  int hclk_offsets = 12;
+  int commit_offsets = 28;
+  int load_offsets = 16;
+  int release_rounds = 6;
+  int register_rounds = 4;
+
+  // sustained workload
+
+  task automatic test_workload();
+    dcn_group g [3];
+    real figure;
+    junk_when_idle = 0;
+    g[0] = new_group(random_shape(8, 2, 6), stimulus_typical(), "w8");
+    g[1] = new_group(random_shape(128, 2, 2), stimulus_typical(), "w128");
+    g[2] = new_group(random_shape(40, 3, 2), stimulus_typical(), "w40");
+    foreach (g[i]) begin
+      enqueue_group(g[i]);
+    end
+    configure(g[0].cfg);
+    command(1, 1, g[0]);
+    configure(g[1].cfg);
+    command(1, 1, g[1]);
+    wait_started(g[1], 20000);
+    configure(g[2].cfg);
+    command(1, 1, g[2]);
+    wait_done(g[2]);
+
+    figure = 10.0;
+    foreach (g[i]) begin
+      real value;
+      value = taps_per_cycle(g[i]);
+      $display("NOTE group %0d W=%0d P=%0d H=%0d: %0d pixels from cycle %0d to %0d, %0.4f taps per cycle",
+               g[i].id, g[i].width, g[i].passes, g[i].rows, g[i].desc_accepted, g[i].first_desc_edge, g[i].last_desc_edge, value);
+      if (value < figure) begin
+        figure = value;
+      end
+    end
+    $display("FIGURE taps_per_cycle %0.4f", figure);
+    if (figure < 1.0) begin
+      report_error($sformatf("sustained rate %0.4f taps per cycle, below 1.0", figure));
+    end
+  endtask
+
+  // random shapes, stimulus, stalls and gaps
+
+  task automatic random_register_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      dcn_config_t cfg;
+      cfg = random_shape(rand_range(1, 128), rand_range(1, 7), rand_range(1, 4096));
+      cfg.scale = 16'(rand32());
+      cfg.shift = 5'(rand32());
+      case (rand_range(0, 3))
+        0: ahb_write(ADDR_SHAPE, shape_word(cfg) | (rand32() & ~SHAPE_MASK));
+        1: ahb_write(ADDR_REQUANT, requant_word(cfg) | (rand32() & ~REQUANT_MASK));
+        2: ahb_write(ADDR_BIAS0 + 12'(4 * rand_range(0, 3)), rand32());
+        default: check_registers();
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    int widths [15] = '{1, 2, 3, 7, 8, 9, 10, 11, 17, 63, 64, 65, 100, 127, 128};
+    int stalls [5] = '{0, 0, 10, 30, 60};
+    int spent;
+    int round;
+    spent = 0;
+    round = 0;
+    while (spent < 15000) begin
+      int width;
+      int passes;
+      int rows;
+      int choice;
+      dcn_group g;
+      if (round == 0 && seed % 2 == 1) begin
+        width = 128;
+        passes = 2;
+        rows = 2;
+      end else if (round == 0) begin
+        width = rand_range(1, 10);
+        passes = 2;
+        rows = 4;
+      end else begin
+        width = rand_percent(60) ? widths[rand_range(0, 14)] : rand_range(1, 128);
+        passes = rand_range(1, 7);
+        rows = rand_range(1, 4);
+        while (rows * passes * width > 600 && rows > 1) begin
+          rows--;
+        end
+        while (rows * passes * width > 600 && passes > 1) begin
+          passes--;
+        end
+      end
+      feat_stall_percent = stalls[rand_range(0, 4)];
+      desc_stall_percent = stalls[rand_range(0, 4)];
+      desc_gap_percent = rand_range(0, 4);
+      desc_gap_max = rand_range(1, 60);
+      choice = (round == 0) ? 9 : rand_range(0, 9);
+      if (choice < 2) begin
+        g = new_group(applied_cfg, stimulus_mixed(), $sformatf("random %0d load only", round), 0);
+        enqueue_group(g);
+        command(0, 1, g);
+      end else if (choice < 4) begin
+        g = new_group(random_shape(width, passes, rows), stimulus_mixed(), $sformatf("random %0d commit then load", round));
+        configure(g.cfg);
+        command(1, 0);
+        random_register_traffic(2);
+        configure(g.cfg);
+        enqueue_group(g);
+        command(0, 1, g);
+      end else begin
+        g = new_group(random_shape(width, passes, rows), stimulus_mixed(), $sformatf("random %0d", round));
+        start_group(g);
+      end
+      if (round == 0 && seed % 2 == 1) begin
+        pause_gid = g.id;
+        pause_index = g.width + 51;
+        pause_cycles = 20;
+      end
+      $display("NOTE group %0d: W=%0d P=%0d H=%0d, stalls %0d%%/%0d%%, gaps %0d%% up to %0d", g.id, g.width, g.passes, g.rows,
+               feat_stall_percent, desc_stall_percent, desc_gap_percent, desc_gap_max);
+      spent += g.pixels() * 9 * (100 + desc_stall_percent + feat_stall_percent) / 100 + 36 * g.passes + 100;
+      wait_started(g, 40 * g.pixels() + 3000);
+      random_register_traffic(rand_range(1, 4));
+      wait_pixels(g, rand_range(0, g.pixels()));
+      round++;
+    end
+    wait_all_done();
+    for (int f = 0; f < 4; f++) begin
+      if (!row7_seen[f] || !last_column_seen[f]) begin
+        report_error($sformatf("stimulus missed fraction %0d on row 7 (%b) or on the last column (%b)", f, row7_seen[f], last_column_seen[f]));
+      end
+    end
+  endtask
+
+  // group changes, commits in mid-stream and the descriptor pause
+
+  task automatic test_groups();
+    dcn_group a;
+    dcn_group b;
+    dcn_group c;
+    dcn_group d;
+    dcn_group e;
+    dcn_group f;
+    dcn_group h;
+
+    // a commit issued in mid-stream applies only after the group drains
+    feat_stall_percent = 10;
+    desc_stall_percent = 10;
+    a = new_group(random_shape(24, 2, 3), stimulus_mixed(), "running at commit");
+    start_group(a);
+    wait_pixels(a, 40);
+    b = new_group(random_shape(12, 1, 2), stimulus_mixed(), "committed in mid-stream");
+    configure(b.cfg);
+    command(1, 0);
+    expect_status(STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, "commit waits for the running group");
+
+    // registers written while the commit waits must not reach it
+    random_register_traffic(4);
+    configure(random_shape(rand_range(1, 128), rand_range(1, 7), rand_range(1, 9)));
+    expect_status(STATUS_CMD_PENDING, STATUS_CMD_PENDING, "commit still waiting");
+    enqueue_group(b);
+    command(0, 1, b);
+    wait_done(a);
+    wait_done(b);
+
+    // weight load armed during the previous group and a descriptor pause in its last tile
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    c = new_group(random_shape(64, 1, 2), stimulus_mixed(), "paused last tile");
+    d = new_group(random_shape(20, 2, 2), stimulus_mixed(), "armed during the pause");
+    enqueue_group(c);
+    enqueue_group(d);
+    configure(c.cfg);
+    command(1, 1, c);
+    wait_started(c);
+    configure(d.cfg);
+    command(1, 1, d);
+    pause_gid = c.id;
+    pause_index = 64 + 40;
+    pause_cycles = 50;
+    wait_pixels(c, 104);
+    expect_status(STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, "load armed during the descriptor pause");
+    wait_done(c);
+    wait_done(d);
+
+    // status through a held weight load, then a held descriptor stream
+    e = new_group(random_shape(5, 7, 1), stimulus_mixed(), "seven passes");
+    feat_hold = 1;
+    configure(e.cfg);
+    enqueue_group(e);
+    command(1, 1, e);
+    wait_status(32'hF, STATUS_GROUP_ACTIVE | STATUS_LOAD_ACTIVE, 400, "weight load in progress");
+    desc_hold = 1;
+    feat_hold = 0;
+    while (e.weights_accepted < e.weight_beats()) begin
+      @(posedge core_clk);
+    end
+    wait_status(32'hF, STATUS_GROUP_ACTIVE, 400, "group running");
+    desc_hold = 0;
+    wait_done(e);
+    wait_status(32'hF, 32'h0, 100, "idle after the group");
+
+    // loads only, back to back, with holds in mid-group
+    feat_stall_percent = 20;
+    desc_stall_percent = 20;
+    f = new_group(applied_cfg, stimulus_mixed(), "load only", 0);
+    h = new_group(applied_cfg, stimulus_mixed(), "load only again", 0);
+    enqueue_group(f);
+    enqueue_group(h);
+    command(0, 1, f);
+    wait_pixels(f, 10);
+    feat_hold = 1;
+    desc_hold = 1;
+    wait_core(150);
+    feat_hold = 0;
+    wait_core(40);
+    desc_hold = 0;
+    command(0, 1, h);
+    wait_done(f);
+    wait_done(h);
+
+    // full width, one pass, then one pixel groups back to back
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    a = new_group(random_shape(128, 1, 2), stimulus_mixed(), "full width");
+    start_group(a);
+    for (int i = 0; i < group_rounds; i++) begin
+      b = new_group(random_shape(1, i + 1, 2), stimulus_mixed(), $sformatf("one pixel, %0d passes", i + 1));
+      start_group(b);
+    end
+    wait_done(b);
+  endtask
+  // resets of one domain alone
+
+  // write to an unmapped address with hresetn falling in the first error cycle, then a write and a read in the first cycle after the reset
+  task automatic error_cut_by_reset(int reset_cycles);
+    logic [31:0] value;
+    if (ahb_busy) begin
+      bench_stop("ahb master used by two threads");
+    end
+    ahb_busy = 1;
+    @(posedge hclk);
+    #(hclk_drive);
+    hsel = 1'b1;
+    haddr = 12'h040;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #(hclk_drive);
+    drive_idle_bus();
+    hwdata = rand32();
+    hresetn = 1'b0;
+    @(negedge hclk);
+    if (hreadyout !== 1'b0 || hresp !== 1'b1) begin
+      report_error($sformatf("unmapped write: first response cycle hreadyout=%b hresp=%b", hreadyout, hresp));
+    end
+    repeat (reset_cycles) @(posedge hclk);
+    #(hclk_drive);
+    hresetn = 1'b1;
+    ahb_busy = 0;
+    value = rand32();
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_BIAS0 + 12'h4, value));
+    ahb_list.push_back(transfer(0, ADDR_BIAS0 + 12'h4));
+    ahb_run(1);
+  endtask
+
+  task automatic test_resets();
+    dcn_group g [10];
+    dcn_config_t spare;
+
+    // core reset in mid-traffic with a load pending behind the running group
+    feat_stall_percent = 5;
+    desc_stall_percent = 5;
+    g[0] = new_group(random_shape(32, 2, 2), stimulus_mixed(), "cut by core reset");
+    g[1] = new_group(random_shape(10, 3, 1), stimulus_mixed(), "pending over core reset");
+    enqueue_group(g[0]);
+    enqueue_group(g[1]);
+    configure(g[0].cfg);
+    command(1, 1, g[0]);
+    wait_started(g[0]);
+    configure(g[1].cfg);
+    command(1, 1, g[1]);
+    spare = random_shape(rand_range(1, 128), rand_range(1, 7), rand_range(1, 4096));
+    configure(spare);
+    wait_pixels(g[0], 60);
+    fork
+      core_reset(12);
+      begin
+        wait (core_rst_n === 1'b0);
+        wait (core_rst_n === 1'b1);
+        check_registers();
+      end
+    join
+    wait_done(g[1]);
+    if (!g[0].aborted) begin
+      report_error("the group cut by the core reset completed");
+    end
+    wait_status(32'hF, 32'h0, 100, "idle after the pending load ran");
+    check_registers();
+
+    // a command written while the core is in reset waits for the reset guard
+    g[2] = new_group(random_shape(6, 2, 1), stimulus_mixed(), "commanded during core reset");
+    enqueue_group(g[2]);
+    configure(g[2].cfg);
+    fork
+      core_reset(40);
+      begin
+        wait (core_rst_n === 1'b0);
+        wait_hclk(2);
+        command(1, 1, g[2]);
+      end
+    join
+    wait_done(g[2]);
+
+    // core reset during a weight load; the applied configuration survives it
+    feat_stall_percent = 70;
+    g[3] = new_group(random_shape(16, 3, 1), stimulus_mixed(), "cut in its weight load");
+    start_group(g[3]);
+    while (g[3].weights_accepted < 20) begin
+      @(posedge core_clk);
+    end
+    core_reset(8);
+    feat_stall_percent = 5;
+    if (!g[3].aborted) begin
+      report_error("the group cut in its weight load was not abandoned");
+    end
+    probe_config("applied configuration after core reset");
+
+    // hresetn in mid-traffic with a load pending and an error response in progress
+    g[4] = new_group(random_shape(20, 2, 2), stimulus_mixed(), "running over hresetn");
+    g[5] = new_group(random_shape(9, 1, 3), stimulus_mixed(), "pending over hresetn");
+    enqueue_group(g[4]);
+    enqueue_group(g[5]);
+    configure(g[4].cfg);
+    command(1, 1, g[4]);
+    wait_started(g[4]);
+    configure(g[5].cfg);
+    command(1, 1, g[5]);
+    spare = random_shape(rand_range(1, 128), rand_range(1, 7), rand_range(1, 4096));
+    configure(spare);
+    wait_pixels(g[4], 30);
+    error_cut_by_reset(3);
+    check_registers();
+    wait_done(g[4]);
+    wait_done(g[5]);
+    wait_status(32'hF, 32'h0, 100, "idle after hresetn");
+
+    // hresetn alone while the core idles, with a read and a command in the first cycle after it
+    hclk_reset(2, 1);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_run(1);
+    wait_hclk(4);
+    probe_config("applied configuration after hresetn");
+
+    // core reset during a sustained stream, both valids held through the reset
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    g[6] = new_group(random_shape(40, 1, 3), stimulus_mixed(), "cut at full rate");
+    g[7] = new_group(random_shape(40, 1, 1), stimulus_mixed(), "after the cut");
+    enqueue_group(g[6]);
+    enqueue_group(g[7]);
+    configure(g[6].cfg);
+    command(1, 1, g[6]);
+    wait_pixels(g[6], rand_range(5, 80));
+    core_reset(8);
+    configure(g[7].cfg);
+    command(1, 1, g[7]);
+    wait_done(g[7]);
+  endtask
+
+  // resets at their minimum lengths, alone and together, and in each cycle of a command handshake
+
+  function automatic dcn_config_t small_shape();
+    return random_shape(rand_range(1, 12), rand_range(1, 2), rand_range(1, 2));
+  endfunction
+
+  // a group in flight, maybe a command pending, and uncommitted register values
+  task automatic random_start(output dcn_group running, output dcn_group pending);
+    feat_stall_percent = rand_range(0, 30);
+    desc_stall_percent = rand_range(0, 30);
+    running = new_group(small_shape(), stimulus_mixed(), "random start");
+    start_group(running);
+    pending = null;
+    if (rand_percent(60)) begin
+      pending = new_group(small_shape(), stimulus_mixed(), "pending at the reset");
+      configure(pending.cfg);
+      enqueue_group(pending);
+      command(1, 1, pending);
+    end
+    configure(random_shape(rand_range(2, 128), rand_range(1, 7), rand_range(1, 4096)));
+    wait_pixels(running, rand_range(0, running.pixels() - 1));
+    wait_core(rand_range(0, 20));
+  endtask
+
+  // after resets whose outcome the bench cannot foresee: the shape register tells a joint clear from separate resets
+  task automatic settle_either(bit had_pending_load);
+    logic [31:0] shape;
+    wait_core(4);
+    ahb_list.delete();
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_list[0].check_data = 0;
+    ahb_run();
+    shape = ahb_list[0].rdata;
+    if (shape == 32'h0000_0100 && shape_word(register_model::writable) != 32'h0000_0100) begin
+      $display("NOTE resets taken as joint");
+      if (had_pending_load) begin
+        bench_stop("bench: a load was pending across resets of unknown outcome");
+      end
+      joint_clear_taken();
+    end else begin
+      $display("NOTE resets taken as separate");
+    end
+    wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 200, "clear and commands settled");
+    check_registers();
+  endtask
+
+  task automatic joint_reset(int hclk_cycles, int core_tail);
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b0;
+    core_reset_count++;
+    wait_core(2);
+    hclk_reset(hclk_cycles);
+    joint_clear_taken();
+    wait_core(core_tail);
+    #(core_drive);
+    core_rst_n = 1'b1;
+  endtask
+
+  longint core_first_edge_ps = -1;
+
+  always @(posedge core_clk) begin
+    if (core_first_edge_ps < 0) begin
+      core_first_edge_ps = longint'($realtime * 1000.0);
+    end
+  end
+
+  // true when a change at time t (ns) lands within 80 ps of a core rising edge
+  function automatic bit near_core_edge(real t);
+    longint offset;
+    offset = (longint'(t * 1000.0) - core_first_edge_ps) % core_period_ps;
+    if (offset < 0) begin
+      offset += core_period_ps;
+    end
+    return offset < 80 || offset > core_period_ps - 80;
+  endfunction
+
+  // core_rst_n released gap ns before hresetn falls, each of legal length
+  task automatic release_before_hreset(real gap, int hreset_cycles);
+    realtime fall;
+    realtime release_time;
+    int ahead;
+    ahead = 2 + int'((12.0 * core_period + gap) / hclk_period);
+    @(posedge hclk);
+
+    // when hclk is a multiple of the core period no later hclk edge helps, so the release moves by 0.1 ns steps
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      fall = $realtime + (ahead + attempt % 8) * hclk_period + hclk_drive;
+      release_time = fall - gap + 0.1 * real'(attempt / 8);
+      if (!near_core_edge(release_time) && !near_core_edge(release_time - 12 * core_period)) begin
+        ahead += attempt % 8;
+        break;
+      end
+      if (attempt == 39) begin
+        bench_stop("no reset release time away from the core clock edges");
+      end
+    end
+    fork
+      begin
+        #(release_time - 12 * core_period - $realtime);
+        core_rst_n = 1'b0;
+        core_reset_count++;
+        #(12 * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (ahead) @(posedge hclk);
+        #(hclk_drive);
+        drive_idle_bus();
+        hresetn = 1'b0;
+        repeat (hreset_cycles) @(posedge hclk);
+        #(hclk_drive);
+        hresetn = 1'b1;
+      end
+    join
+    $display("NOTE core_rst_n released at %0.3f ns, hresetn fell at %0.3f ns", release_time, fall);
+  endtask
+
+  task automatic test_joint();
+    dcn_group running;
+    dcn_group pending;
+    dcn_group g;
+
+    // random start, then each reset alone at its minimum length and both together
+    for (int round = 0; round < start_rounds; round++) begin
+      random_start(running, pending);
+      case (round)
+        0: begin
+          core_reset(8);
+          if (pending != null) begin
+            wait_done(pending);
+          end
+        end
+        1, 3: begin
+          hclk_reset(2);
+          check_registers();
+          wait_done(running);
+          if (pending != null) begin
+            wait_done(pending);
+          end
+        end
+        default: begin
+          joint_reset(8, 4);
+          wait_status(32'hF, 32'h0, 200, "joint clear bench_log::finished");
+        end
+      endcase
+      wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 200, "commands settled");
+      check_registers();
+      probe_config($sformatf("after reset round %0d", round));
+    end
+
+    // both resets at their minimum lengths with an overlap too short to promise a joint clear
+    for (int round = 0; round < overlap_rounds; round++) begin
+      configure(small_shape());
+      command(1, 0);
+      configure(random_shape(rand_range(2, 128), rand_range(1, 7), rand_range(1, 4096)));
+      fork
+        core_reset(8);
+        begin
+          wait_core(rand_range(0, 8));
+          hclk_reset(2);
+        end
+      join
+      settle_either(0);
+      probe_config($sformatf("after short overlap %0d", round));
+    end
+
+    // hresetn in each hclk cycle after a commit and load command
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    for (int offset = 0; offset < hclk_offsets; offset++) begin
+      g = new_group(random_shape(1 + offset % 3, 1, 1), stimulus_mixed(), $sformatf("hresetn %0d cycles after the command", offset));
+      configure(g.cfg);
+      enqueue_group(g);
+      command(1, 1, g);
+      repeat (offset) begin
+        @(posedge hclk);
+        #(hclk_drive);
+      end
+      hclk_reset(2 + offset % 2, 0, 1);
+      wait_done(g);
+      wait_core(100);
+      wait_status(32'hF, 32'h0, 100, "idle after the handshake");
+      check_registers();
+    end
+
+    // core reset at each core cycle around a commit
+    for (int offset = 0; offset < commit_offsets; offset++) begin
+      g = new_group(random_shape(1 + offset % 4, 1, 1), stimulus_mixed(), $sformatf("core reset %0d cycles into the commit", offset));
+      configure(g.cfg);
+      wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 200, "no command pending");
+      fork
+        command(1, 0);
+        begin
+          wait_core(offset);
+          core_reset(8);
+        end
+      join
+      wait_status(STATUS_CMD_PENDING, 0, 200, "commit taken after the core reset");
+      check_registers();
+      enqueue_group(g);
+      command(0, 1, g);
+      wait_done(g);
+    end
+
+    // core reset at each core cycle around a commit and load
+    for (int offset = 0; offset < load_offsets; offset++) begin
+      logic [31:0] status;
+      g = new_group(random_shape(2 + offset % 3, 1, 1), stimulus_mixed(), $sformatf("core reset %0d cycles into the load", offset));
+      configure(g.cfg);
+      enqueue_group(g);
+      wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 200, "no command pending");
+      fork
+        command(1, 1, g);
+        begin
+          wait_core(offset);
+          core_reset(8);
+        end
+      join
+      wait_core(80);
+      wait_status(STATUS_CMD_PENDING, 0, 200, "load taken");
+      if (!g.started && !g.aborted) begin
+        wait_core(40);
+      end
+      if (!g.started && !g.aborted) begin
+        // taken before the reset and cut before its ready rose: legal only if written before the reset
+        if (g.load_time > core_reset_assert_time + 3 * core_period) begin
+          report_error($sformatf("load written at %0.3f ns after the core reset at %0.3f ns was lost", g.load_time, core_reset_assert_time));
+        end
+        abort_group(g, "load cut by the core reset before its ready rose");
+        purge_aborted();
+      end
+      if (g.aborted) begin
+        probe_config($sformatf("reloaded after core reset %0d", offset));
+      end else begin
+        wait_done(g);
+      end
+    end
+
+    // core_rst_n released just before hresetn falls, after an odd number of commands
+    for (int round = 0; round < release_rounds; round++) begin
+      real gaps [6] = '{1.0, 1.0, 1.0, 0.4, 2.0, 3.3};
+      for (int i = 0; i < 1 + 2 * (round % 2); i++) begin
+        configure(small_shape());
+        command(1, 0);
+      end
+      wait_status(STATUS_CMD_PENDING, 0, 200, "commits acknowledged");
+      configure(random_shape(rand_range(2, 128), rand_range(1, 7), rand_range(1, 4096)));
+      release_before_hreset(gaps[round], 2 + round % 2);
+      settle_either(0);
+      probe_config($sformatf("after release before hresetn %0d", round));
+    end
+  endtask
+  // ahb-lite slave
+
+  task automatic test_ahb();
+    logic [11:0] registers [$] = '{ADDR_SHAPE, ADDR_REQUANT, ADDR_BIAS0, ADDR_BIAS0 + 12'h4, ADDR_BIAS0 + 12'h8, ADDR_BIAS0 + 12'hC};
+    logic [11:0] unmapped [8] = '{12'h020, 12'h024, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] mapped [7] = '{ADDR_CTRL, ADDR_STATUS, ADDR_SHAPE, ADDR_REQUANT, ADDR_BIAS0, ADDR_BIAS0 + 12'h8, ADDR_BIAS0 + 12'hC};
+    dcn_group g;
+    dcn_group h;
+    ahb_t t;
+
+    // every register, single and back to back
+    for (int round = 0; round < register_rounds; round++) begin
+      ahb_list.delete();
+      foreach (registers[i]) begin
+        logic [31:0] value;
+        case (round)
+          0: value = 32'hFFFF_FFFF;
+          1: value = 32'h0000_0100;
+          default: value = rand32() | 32'h0000_0100;
+        endcase
+        ahb_list.push_back(transfer(1, registers[i], value));
+        if (round != 2) begin
+          ahb_list.push_back(transfer(0, registers[i]));
+        end
+      end
+      ahb_list.push_back(transfer(0, ADDR_CTRL));
+      ahb_list.push_back(transfer(0, ADDR_STATUS));
+      if (round == 2) begin
+        foreach (registers[i]) begin
+          ahb_list.push_back(transfer(0, registers[i]));
+        end
+      end
+      ahb_run();
+      for (int i = 0; i < ahb_list.size(); i++) begin
+        if (ahb_list[i].addr == ADDR_STATUS && ahb_list[i].rdata != 32'd0) begin
+          report_error($sformatf("STATUS %08h while idle", ahb_list[i].rdata));
+        end
+      end
+    end
+
+    // write then read with no gap, and write after write
+    foreach (registers[i]) begin
+      ahb_list.delete();
+      ahb_list.push_back(transfer(1, registers[i], rand32() | 32'h0000_0300));
+      ahb_list.push_back(transfer(0, registers[i]));
+      ahb_list.push_back(transfer(1, registers[i], rand32() | 32'h0000_0100));
+      ahb_list.push_back(transfer(1, registers[i], rand32() | 32'h0000_0700));
+      ahb_list.push_back(transfer(0, registers[i]));
+      ahb_run();
+    end
+
+    // refused transfers change nothing
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, 32'h0FFF_F87F));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_list.push_back(transfer(1, ADDR_STATUS, 32'hFFFF_FFFF));
+    ahb_list.push_back(transfer(0, ADDR_STATUS));
+    foreach (unmapped[i]) begin
+      ahb_list.push_back(transfer(1, unmapped[i], rand32()));
+      ahb_list.push_back(transfer(0, unmapped[i]));
+    end
+    foreach (mapped[i]) begin
+      for (int size = 0; size < 8; size++) begin
+        if (size != 2) begin
+          ahb_list.push_back(transfer(1, mapped[i], rand32() | 32'h0000_0100, 3'(size)));
+          ahb_list.push_back(transfer(0, mapped[i], 32'd0, 3'(size)));
+        end
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        ahb_list.push_back(transfer(1, mapped[i] + 12'(offset), rand32() | 32'h0000_0100));
+        ahb_list.push_back(transfer(0, mapped[i] + 12'(offset)));
+        ahb_list.push_back(transfer(1, mapped[i] + 12'(offset), rand32() | 32'h0000_0100, 3'(offset - 1)));
+      end
+    end
+    ahb_run();
+    check_registers();
+    expect_status(32'hF, 32'h0, "no command from refused transfers");
+
+    // idle, busy and unselected transfers do nothing
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, 32'h0000_0203, 3'd2, 2'b00));
+    ahb_list.push_back(transfer(1, ADDR_REQUANT, rand32(), 3'd2, 2'b01));
+    ahb_list.push_back(transfer(1, ADDR_BIAS0, rand32(), 3'd2, 2'b10, 0));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h3, 3'd2, 2'b00));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h3, 3'd2, 2'b01));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h3, 3'd2, 2'b11, 0));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE, 32'd0, 3'd2, 2'b01));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE, 32'd0, 3'd2, 2'b00));
+    ahb_list.push_back(transfer(0, ADDR_STATUS));
+    ahb_run();
+    check_registers();
+    expect_status(32'hF, 32'h0, "no command from idle or busy transfers");
+
+    // ctrl without a command bit
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h0));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'hFFFF_FFFC));
+    ahb_list.push_back(transfer(0, ADDR_CTRL));
+    ahb_list.push_back(transfer(0, ADDR_STATUS));
+    ahb_run();
+    expect_status(32'hF, 32'h0, "no command from empty ctrl writes");
+
+    // an error response followed at once by a pipelined transfer
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, 12'h200, rand32()));
+    ahb_list.push_back(transfer(1, ADDR_BIAS0 + 12'h8, rand32()));
+    ahb_list.push_back(transfer(0, 12'h204));
+    ahb_list.push_back(transfer(0, ADDR_BIAS0 + 12'h8));
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, 32'h0000_0000));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_run();
+
+    // a command held behind a foreign wait state is taken once
+    g = new_group(random_shape(3, 1, 1), stimulus_mixed(), "commanded behind wait states");
+    configure(g.cfg);
+    enqueue_group(g);
+    ahb_list.delete();
+    t = transfer(1, ADDR_CTRL, 32'h3);
+    t.hold = 2;
+    ahb_list.push_back(t);
+    ahb_run();
+    if (!ahb_list[0].error) begin
+      applied_cfg = register_model::writable;
+      g.load_issued = 1;
+      g.load_time = $realtime;
+      next_load_id = g.id + 1;
+    end
+    wait_done(g);
+
+    // a second command while one is pending is refused and the register set stays writable
+    g = new_group(random_shape(6, 2, 1), stimulus_mixed(), "holds the engine");
+    feat_hold = 1;
+    start_group(g);
+    wait_status(STATUS_LOAD_ACTIVE, STATUS_LOAD_ACTIVE, 200, "weight load");
+    h = new_group(random_shape(9, 1, 2), stimulus_mixed(), "committed while busy");
+    configure(h.cfg);
+    command(1, 0);
+    register_model::ctrl_expect_error = 1;
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h1));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h2));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h3));
+    ahb_list.push_back(transfer(0, ADDR_STATUS));
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, shape_word(random_shape(100, 5, 7))));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h1));
+    ahb_list.push_back(transfer(1, ADDR_BIAS0, rand32()));
+    ahb_list.push_back(transfer(0, ADDR_BIAS0));
+    ahb_run();
+    register_model::ctrl_expect_error = 0;
+    if ((ahb_list[3].rdata & 32'hF) != (STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE | STATUS_LOAD_ACTIVE)) begin
+      report_error($sformatf("STATUS %08h with a commit pending behind a weight load", ahb_list[3].rdata));
+    end
+    check_registers();
+    feat_hold = 0;
+    wait_done(g);
+    enqueue_group(h);
+    command(0, 1, h);
+    wait_done(h);
+    wait_status(32'hF, 32'h0, 100, "idle at the end");
+    check_registers();
+  endtask
+
+  // model-generated cases
+
+  logic [31:0] case_config [9];
+  logic [255:0] case_features [16384];
+  logic [255:0] case_descriptors [4096];
+  logic [31:0] case_results [4096];
+
+  task automatic test_cases();
+    string names [$] = '{"w8_p2_h2", "w1_p1_h3", "w128_p2_h1_edges", "w65_p3_h1", "w2_p3_h1_saturate"};
+    feat_stall_percent = 10;
+    desc_stall_percent = 10;
+    foreach (names[n]) begin
+      dcn_config_t cfg;
+      dcn_group g;
+      int weight_beats;
+      int disagreements;
+      string prefix;
+      prefix = {"tests/cases/", names[n]};
+      foreach (case_config[i]) begin
+        case_config[i] = 'x;
+      end
+      $readmemh({prefix, "_config.hex"}, case_config);
+      if ($isunknown(case_config[8])) begin
+        bench_stop({"cannot read ", prefix, "_config.hex"});
+      end
+      cfg = reset_config();
+      cfg.width_m1 = case_config[0][6:0];
+      cfg.passes = case_config[0][10:8];
+      cfg.rows_m1 = case_config[0][27:16];
+      cfg.scale = case_config[1][15:0];
+      cfg.shift = case_config[1][20:16];
+      cfg.zero_point = case_config[1][31:24];
+      for (int o = 0; o < 4; o++) begin
+        cfg.bias[o] = case_config[2 + o];
+      end
+      g = new(group_list.size(), cfg, names[n]);
+      weight_beats = g.weight_beats();
+      if (case_config[6] != weight_beats + g.window_beats() || case_config[7] != g.pixels() || case_config[8] != g.results()) begin
+        bench_stop($sformatf("%s: counts %0d %0d %0d do not fit its shape", names[n], case_config[6], case_config[7], case_config[8]));
+      end
+      $readmemh({prefix, "_feature.hex"}, case_features, 0, weight_beats + g.window_beats() - 1);
+      $readmemh({prefix, "_descriptor.hex"}, case_descriptors, 0, g.pixels() - 1);
+      $readmemh({prefix, "_result.hex"}, case_results, 0, g.results() - 1);
+      for (int b = 0; b < weight_beats; b++) begin
+        for (int k = 0; k < SLICES; k++) begin
+          g.weight_word[k][b / 4][64 * (b % 4) +: 64] = case_features[b][64 * k +: 64];
+        end
+      end
+      foreach (g.window[i]) begin
+        g.window[i] = case_features[weight_beats + i];
+      end
+      foreach (g.desc[i]) begin
+        g.desc[i] = case_descriptors[i];
+      end
+      g.compute_totals();
+      g.compute_results();
+      group_list.push_back(g);
+
+      // both reference models must agree before the design is judged
+      disagreements = 0;
+      foreach (g.result[i]) begin
+        if (g.result[i] !== case_results[i]) begin
+          disagreements++;
+          if (disagreements <= 3) begin
+            report_error($sformatf("models disagree on %s result %0d: bench model %08h, case file %08h", names[n], i, g.result[i], case_results[i]));
+          end
+        end
+      end
+      $display("NOTE case %s: W=%0d P=%0d H=%0d, %0d results, models disagree on %0d", names[n], g.width, g.passes, g.rows, g.results(), disagreements);
+      start_group(g);
+    end
+  endtask
+
+  // watchdog
+
+  initial begin
+    longint limit;
+    limit = 120000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (core_edges > limit);
+    bench_stop($sformatf("watchdog at core cycle %0d", core_edges));
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.937;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    bench_log::run = $sformatf("%s/seed %0d", test_name, seed);
+    rng_seed(seed + 7919 * test_name.len());
+    core_period_ps = longint'(core_period * 1000.0);
+    core_period = real'(core_period_ps) / 1000.0;
+    core_drive = core_period * 0.25;
+    hclk_drive = hclk_period * 0.2;
+    hclk_phase = real'(rand_range(1, 2499)) / 1000.0;
+    clocks_ready = 1;
+    $display("NOTE run %s, core period %0.3f ns, hclk period %0.3f ns, hclk phase %0.3f ns, OUT_CHANNELS %0d", bench_log::run, core_period, hclk_period, hclk_phase, OUT_CHANNELS);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "groups": test_groups();
+      "resets": test_resets();
+      "joint": test_joint();
+      "ahb": test_ahb();
+      "cases": test_cases();
+      default: bench_stop({"unknown test ", test_name});
+    endcase
+    wait_all_done();
+    wait_core(60);
+    if (current_group() != null) begin
+      report_error({"unfinished ", group_progress(current_group())});
+    end
+    if (feat_queue.size() != 0 || desc_queue.size() != 0) begin
+      $display("NOTE %0d feature beats and %0d descriptors left unsent", feat_queue.size(), desc_queue.size());
+    end
+    $display("NOTE %0d groups, %0d pixels accepted, %0d results checked, %0d core resets", group_list.size(), pixels_accepted, results_checked, core_reset_count);
+    $display("NOTE reuse cache model: %0d lookups, %0d hits, %0d refetches after eviction, %0d taps sharing a group", cache_lookups, cache_hits, cache_refills, shared_taps);
+    $display("FIGURE cycles %0d", core_edges);
+    finish_bench();
+  end
+
+endmodule
