@@ -112,6 +112,7 @@ package dcn_bench_pkg;
     return random_source::rand256();
   endfunction
 
+  // run verdict
   class bench_log;
 
     static string run = "";
@@ -413,7 +414,7 @@ package dcn_bench_pkg;
       end
     endfunction
 
-    // cache model: sorted issue, first match, fifo allocation, clear per pass
+    // cache model with sorted issue, first match, fifo allocation and a clear per pass
     function void cache_statistics(int pass_index);
       int entry_tag [16];
       bit entry_valid [16];

@@ -145,7 +145,6 @@ module nickeline_dcn_tb;
   logic sync3 = 1'b1;
   logic ready_allowed = 1'b1;
   bit core_armed = 0;
-  bit core_in_reset = 0;
   longint min_take_edge = 0;
   realtime core_reset_assert_time = 0;
   int core_reset_count = 0;
@@ -265,7 +264,7 @@ module nickeline_dcn_tb;
     $display("NOTE group %0d (%s) abandoned: %s", g.id, g.label, why);
   endfunction
 
-  // reset_n of the core falls at edge e3: results due after e3 + 1 are lost
+  // reset_n of the core falls at edge e3, and only results due by edge e3 + 1 still leave
   function automatic void core_reset_asserted(longint e3);
     expect_t kept [$];
     longint cut;
@@ -289,12 +288,10 @@ module nickeline_dcn_tb;
     end
     purge_aborted();
     last_desc_edge = -1000;
-    core_in_reset = 1;
   endfunction
 
   function automatic void core_reset_released(longint f3);
     min_take_edge = f3 + 32;
-    core_in_reset = 0;
   endfunction
 
   always @(posedge core_clk) begin
@@ -603,7 +600,7 @@ module nickeline_dcn_tb;
     hsize = 3'd2;
   endtask
 
-  // one master process runs each ahb_list; aligned means the caller already stands just after an hclk edge
+  // one master process runs each ahb_list, and aligned means the caller already stands just after an hclk edge
   int ahb_requests = 0;
   int ahb_served = 0;
   bit ahb_aligned = 0;
@@ -960,8 +957,9 @@ module nickeline_dcn_tb;
     foreach (g[i]) begin
       real value;
       value = taps_per_cycle(g[i]);
-      $display("NOTE group %0d W=%0d P=%0d H=%0d: %0d pixels from cycle %0d to %0d, %0.4f taps per cycle",
-               g[i].id, g[i].width, g[i].passes, g[i].rows, g[i].desc_accepted, g[i].first_desc_edge, g[i].last_desc_edge, value);
+      $display("NOTE group %0d W=%0d P=%0d H=%0d: load from cycle %0d, %0d pixels from cycle %0d to %0d, last result %0d, %0.4f taps per cycle",
+               g[i].id, g[i].width, g[i].passes, g[i].rows, g[i].first_weight_edge, g[i].desc_accepted, g[i].first_desc_edge,
+               g[i].last_desc_edge, g[i].last_result_edge, value);
       if (value < figure) begin
         figure = value;
       end
@@ -1110,6 +1108,7 @@ module nickeline_dcn_tb;
     pause_index = 64 + 40;
     pause_cycles = 50;
     wait_pixels(c, 104);
+    $display("NOTE pause begins with %s", group_progress(c));
     expect_status(STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, "load armed during the descriptor pause");
     wait_done(c);
     wait_done(d);
@@ -1163,7 +1162,7 @@ module nickeline_dcn_tb;
   endtask
   // resets of one domain alone
 
-  // write to an unmapped address with hresetn falling in the first error cycle, then a write and a read in the first cycle after the reset
+  // unmapped write cut by hresetn in its first error cycle, then a write and a read in the first cycle after the reset
   task automatic error_cut_by_reset(int reset_cycles);
     logic [31:0] value;
     if (ahb_busy) begin
@@ -1245,7 +1244,7 @@ module nickeline_dcn_tb;
     join
     wait_done(g[2]);
 
-    // core reset during a weight load; the applied configuration survives it
+    // core reset during a weight load, keeping the applied configuration
     feat_stall_percent = 70;
     g[3] = new_group(random_shape(16, 3, 1), stimulus_mixed(), "cut in its weight load");
     start_group(g[3]);
@@ -1278,7 +1277,7 @@ module nickeline_dcn_tb;
     wait_done(g[5]);
     wait_status(32'hF, 32'h0, 100, "idle after hresetn");
 
-    // hresetn alone while the core idles, with a read and a command in the first cycle after it
+    // hresetn alone while the core idles, then a read in the first cycle after it
     hclk_reset(2, 1);
     ahb_list.delete();
     ahb_list.push_back(transfer(0, ADDR_SHAPE));
@@ -1326,7 +1325,7 @@ module nickeline_dcn_tb;
     wait_core(rand_range(0, 20));
   endtask
 
-  // after resets whose outcome the bench cannot foresee: the shape register tells a joint clear from separate resets
+  // after resets that may be taken either way, the shape register tells a joint clear from separate resets
   task automatic settle_either(bit had_pending_load);
     logic [31:0] shape;
     wait_core(4);
@@ -1527,7 +1526,7 @@ module nickeline_dcn_tb;
         wait_core(40);
       end
       if (!g.started && !g.aborted) begin
-        // taken before the reset and cut before its ready rose: legal only if written before the reset
+        // a load cut by the reset before its ready rose is legal only if it was written before the reset
         if (g.load_time > core_reset_assert_time + 3 * core_period) begin
           report_error($sformatf("load written at %0.3f ns after the core reset at %0.3f ns was lost", g.load_time, core_reset_assert_time));
         end
@@ -1795,7 +1794,7 @@ module nickeline_dcn_tb;
 
   initial begin
     longint limit;
-    limit = 120000;
+    limit = 60000;
     void'($value$plusargs("watchdog=%d", limit));
     wait (core_edges > limit);
     bench_stop($sformatf("watchdog at core cycle %0d", core_edges));
