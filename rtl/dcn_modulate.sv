@@ -62,8 +62,6 @@ module dcn_modulate
     return rows[LEFT-1:0];
   endfunction
 
-  // The product S * m + 128 leaves this stage in carry-save form. The accumulator adds the
-  // two halves above bit 8 and the carry out of the low byte, which is exactly (S * m + 128) >>> 8.
   // Booth rows flip their sign bit, which adds 2^22 at each row position. The correction
   // takes the offsets back and shares a row with the rounding constant 128.
   function automatic logic [WIDTH-1:0] booth_correction();

@@ -15,6 +15,7 @@ module dcn_partial_sum
 
   localparam logic signed [PSUM_WIDTH-1:0] PSUM_MAX = {1'b0, {(PSUM_WIDTH-1){1'b1}}};
   localparam logic signed [PSUM_WIDTH-1:0] PSUM_MIN = {1'b1, {(PSUM_WIDTH-1){1'b0}}};
+  localparam int WIDTH = PSUM_WIDTH + 1;
 
   logic                                       read_enable;
   logic [3:0][PSUM_WIDTH-1:0]                 read_word;
@@ -73,14 +74,15 @@ module dcn_partial_sum
     end
   end
 
+  // pass add, saturated to 32 bits
   always_comb begin
     for (int o = 0; o < OUT_CHANNELS; o++) begin
       logic signed [TAP_SUM_WIDTH-1:0] tap_term;
       logic signed [PSUM_WIDTH-1:0]    addend_term;
-      logic signed [PSUM_WIDTH:0]      wide;
+      logic signed [WIDTH-1:0]         wide;
       tap_term = tap_sum[o];
       addend_term = addend[o];
-      wide = (PSUM_WIDTH+1)'(tap_term) + (PSUM_WIDTH+1)'(addend_term);
+      wide = WIDTH'(tap_term) + WIDTH'(addend_term);
       if (wide[PSUM_WIDTH] != wide[PSUM_WIDTH-1]) begin
         saturated[o] = wide[PSUM_WIDTH] ? PSUM_MIN : PSUM_MAX;
       end else begin
@@ -97,5 +99,8 @@ module dcn_partial_sum
   assign write_enable = pass_valid && !pixel_last_pass;
   assign total_valid = pass_valid && pixel_last_pass;
   assign total_data = pass_data;
+
+  // pixels are nine cycles apart, so a read (cycle 29) never meets a write (cycle 32)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(read_enable && write_enable));
 
 endmodule

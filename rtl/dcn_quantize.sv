@@ -27,7 +27,7 @@ module dcn_quantize
 
   logic [8:0][13:0] tag;
 
-  // column bounds shared by the nine taps, with x and W-1 split into eights
+  // column bounds common to the nine taps, with x and W-1 split into eights
   logic       near_left;
   logic       near_right;
   logic [2:0] room_right;

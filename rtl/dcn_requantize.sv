@@ -18,7 +18,7 @@ module dcn_requantize
   localparam int ROWS = 11;
   localparam int DIGITS = 9;
   localparam int ROW_WIDTH = PSUM_WIDTH + 2;
-  localparam int LEFT = 3;
+  localparam int LEFT = 2;
 
   logic                                            product_valid;
   logic                                            rounded_valid;
@@ -130,7 +130,7 @@ module dcn_requantize
     end
   end
 
-  // stage 1, nine Booth rows and two constant rows reduced to three rows
+  // stage 1, nine Booth rows and two constant rows reduced to two rows
   always_comb begin
     for (int o = 0; o < OUT_CHANNELS; o++) begin
       logic signed [PSUM_WIDTH-1:0] value;
@@ -162,11 +162,7 @@ module dcn_requantize
   // stage 2, product plus rounding bit
   always_comb begin
     for (int o = 0; o < OUT_CHANNELS; o++) begin
-      logic [WIDTH-1:0] sum_bits;
-      logic [WIDTH-1:0] carry_bits;
-      sum_bits = partial_q[o][0] ^ partial_q[o][1] ^ partial_q[o][2];
-      carry_bits = ((partial_q[o][0] & partial_q[o][1]) | (partial_q[o][0] & partial_q[o][2]) | (partial_q[o][1] & partial_q[o][2])) << 1;
-      rounded[o] = prefix_add(sum_bits, carry_bits, 1'b0);
+      rounded[o] = prefix_add(partial_q[o][0], partial_q[o][1], 1'b0);
     end
   end
 

@@ -39,9 +39,10 @@ module dcn_result_out
     end
   end
 
+  // the reset also clears the data, so a result caught by it never shows without its valid
   always_ff @(posedge core_clk) begin
     res_data <= '0;
-    if (scaled_valid) begin
+    if (scaled_valid && core_rst_n) begin
       res_data[8*OUT_CHANNELS-1:0] <= clamped;
     end
   end

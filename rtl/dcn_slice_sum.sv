@@ -37,8 +37,8 @@ module dcn_slice_sum
   localparam int WIDTH = SLICE_SUM_WIDTH;
   localparam int LEFT = 2;
 
-  // Each slice sum is taken as unsigned with its sign bit flipped, which adds 2^18, and the
-  // four offsets are removed by one constant. The rows then need no sign extension.
+  // Each slice sum enters as unsigned with its sign bit flipped, which adds 2^18, so the rows
+  // need no sign extension. The four offsets make 2^20, which flipping bit 20 takes back.
   localparam logic [MAC_WIDTH-1:0] SIGN_BIT = {1'b1, {(MAC_WIDTH-1){1'b0}}};
   localparam logic [WIDTH-1:0]     SIGN_CORRECTION = {1'b1, {(WIDTH-1){1'b0}}};
 
