@@ -47,9 +47,9 @@ place-$(2): global-place-$(2)
 	  $$($(1)_SDC) build/$(1)/5_1_global_place.odb -- $(RUN_OPENROAD) flow/place.tcl
 
 image-$(2): place-$(2)
-	LEVEL=$(1) $(STAGE) build/$(1)/5_place.png flow/image.tcl $$($(1)_FILES) \
-	  build/$(1)/5_place.odb -- $(OPENROAD) -no_init -no_splash -exit -gui -no_display flow/image.tcl
-	cp build/$(1)/5_place.png runs/$(1)_placed.png
+	LEVEL=$(1) $(STAGE) build/$(1)/placed.png flow/image.tcl flow/image.py $$($(1)_FILES) \
+	  build/$(1)/5_place.odb -- $(RUN_OPENROAD) flow/image.tcl
+	cp build/$(1)/placed.png runs/$(1)_placed.png
 
 clean-$(1):
 	rm -rf build/$(1)
@@ -63,8 +63,10 @@ $(eval $(call level_flow,nickeline_dcn,top,abstract-slice,$(SLICE_VIEWS)))
 # hardened slice views for the top
 .PHONY: abstract-slice
 abstract-slice: place-slice
-	LEVEL=dcn_slice $(STAGE) build/dcn_slice/dcn_slice_slow.lib flow/abstract.tcl $(dcn_slice_FILES) \
-	  $(dcn_slice_SDC) build/dcn_slice/5_place.odb -- $(RUN_OPENROAD) flow/abstract.tcl
+	for corner in slow typical fast; do \
+	  CORNER=$$corner LEVEL=dcn_slice $(STAGE) build/dcn_slice/dcn_slice_$$corner.lib flow/abstract.tcl $(dcn_slice_FILES) \
+	    $(dcn_slice_SDC) build/dcn_slice/5_place.odb -- $(RUN_OPENROAD) flow/abstract.tcl || exit 1; \
+	done
 
 # continuous integration
 # The slice through global placement, with the checks of every stage on the way.

@@ -8,7 +8,7 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
-# scan shift
+# shift with the scan chains enabled
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -1,6 +1,8 @@
 source flow/common.tcl
 
-open_stage 5_place
+# one corner a session, or every view takes the slow clock to output
+set corner $::env(CORNER)
+open_stage 5_place $corner
 
 # The views must not count the port driver into every arc, so the drivers are skipped here.
 rename set_driving_cell sdc_set_driving_cell
@@ -8,6 +10,5 @@ proc set_driving_cell {args} {}
 read_constraints
 estimate_parasitics -placement
 
-# one corner a session
-write_timing_model -library_name ${design_name}_slow -cell_name $design_name $build_dir/${design_name}_slow.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $build_dir/${design_name}_$corner.lib
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef }

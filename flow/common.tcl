@@ -23,9 +23,9 @@ proc read_physical {} {
   }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corner slow}} {
   global build_dir
-  read_libraries slow
+  read_libraries $corner
   read_db $build_dir/$name.odb
 }
 
@@ -110,6 +110,69 @@ proc check_supplies {{mode legal}} {
       error "$net grid is not connected"
     }
   }
+}
+
+# fanout trees by place
+# repair_design strings a net's loads along its Steiner tree, a buffer every fifteen loads,
+# which put 850 ps on the scan enable of a slice. The loads are split by place into groups
+# of at most limit, each behind its own buffer, level by level up to the port.
+proc split_by_place {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+proc build_fanout_tree {port limit buffer_cell} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set net [[$block findBTerm $port] getNet]
+
+  # buffers that placement already put on the net
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $buffers]} { remove_buffers {*}$buffers }
+  set net [[$block findBTerm $port] getNet]
+
+  set level 0
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list [expr {double($x) / $micron}] [expr {double($y) / $micron}] \
+        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    if {[llength $loads] <= $limit} break
+    incr level
+    foreach group [split_by_place $loads $limit] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [lmap load $group { lindex $load 2 }] \
+        -location [list $x $y] -buffer_name ${port}_tree
+    }
+  }
+  puts "$port tree: [llength $buffers] buffers removed, $level levels built"
 }
 
 # figures for the run table

@@ -12,6 +12,7 @@ layout = db.Layout()
 layout.dbu = 0.00025
 top = layout.create_cell("placed")
 layers = {}
+outline = None
 with open(boxes_path) as handle:
     for line in handle:
         group, *corners = line.split()
@@ -19,6 +20,7 @@ with open(boxes_path) as handle:
             layers[group] = layout.layer(len(layers) + 1, 0, group)
         x0, y0, x1, y1 = (int(value) for value in corners)
         if group == "die":
+            outline = db.Box(x0, y0, x1, y1)
             top.shapes(layers[group]).insert(db.Path([db.Point(x0, y0), db.Point(x1, y0), db.Point(x1, y1), db.Point(x0, y1), db.Point(x0, y0)], 400))
         else:
             top.shapes(layers[group]).insert(db.Box(x0, y0, x1, y1))
@@ -43,8 +45,8 @@ for group, layer in layers.items():
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
-view.zoom_fit()
-box = view.box()
+margin = outline.width() // 50
+view.zoom_box(db.DBox(outline.enlarged(margin, margin)) * layout.dbu)
 width = 1000
-height = int(width * box.height() / box.width())
+height = int(width * (outline.height() + 2 * margin) / (outline.width() + 2 * margin))
 view.save_image(image_path, width, height)

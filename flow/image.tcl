@@ -4,7 +4,7 @@ open_stage 5_place
 set block [ord::get_db_block]
 
 # outlines by unit for the picture
-set handle [open $build_dir/5_place.boxes w]
+set handle [open $build_dir/placed.boxes w]
 set die [$block getDieArea]
 puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -24,4 +24,4 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
-exec $::env(PYTHON_EXE) flow/image.py $build_dir/5_place.boxes $build_dir/5_place.png
+exec $::env(PYTHON_EXE) flow/image.py $build_dir/placed.boxes $build_dir/placed.png

@@ -4,20 +4,25 @@ open_stage 5_1_global_place
 read_constraints
 set_dont_use $dont_use_cells
 
+# scan enable tree
+build_fanout_tree scan_en 16 BUFx6f_ASAP7_75t_R
+global_connect
+
 # electrical repair, then legal rows
 repair_tie_fanout -separation 1 $tie_low_cell/L
 repair_tie_fanout -separation 1 $tie_high_cell/H
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 global_connect
-detailed_placement
+# Repeaters on nets that cross a hardened slice land on it and move up to half its width away.
+detailed_placement -max_displacement {1000 400}
 
 # setup with ideal clocks
 # The margin keeps room for the clock tree and the later wire and cell changes of the kit.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10000
 global_connect
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 optimize_mirroring
 check_placement -verbose
 

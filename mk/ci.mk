@@ -1,7 +1,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_OUT := build/signoff
-SLICE_PLACED ?= build/dcn_slice/5_1_global_place.odb
+SLICE_GLOBAL ?= build/dcn_slice/5_1_global_place.odb
+SLICE_PLACED ?= build/dcn_slice/5_place.odb
 TOP_SYNTH ?= build/nickeline_dcn/1_synth.v
 
 CI_STEPS := ci-function-top ci-function-slice ci-mutants-top ci-mutants-slice \
@@ -39,7 +40,7 @@ ci-mutants-slice:
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_slice_mutants
 
 ci-early-slice:
-	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED) --out $(CI_OUT)/ci_slice_early
+	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_GLOBAL) --out $(CI_OUT)/ci_slice_early
 
 # The flow writes the slice's slow view alone, and an early run wants every corner or none, so
 # the slice is taken by its RTL ports here and the paths into it wait for the whole run.
@@ -48,5 +49,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/nickeline_dcn.toml -j $(SIGNOFF_JOBS) -D slice_views=$(CI_OUT)/no_slice_views \
 	  --early $(TOP_SYNTH) --out $(CI_OUT)/ci_top_early
 
+# the top's synthesis has placed the slice by now, so the legalized placement is judged
 ci-floorplan:
-	python3 scripts/check_floorplan.py --level dcn_slice --stage global $(SLICE_PLACED)
+	$(MAKE) --no-print-directory place-slice
+	python3 scripts/check_floorplan.py --level dcn_slice --stage placed $(SLICE_PLACED)

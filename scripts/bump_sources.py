@@ -18,25 +18,24 @@ RAILS = ("VDD", "VSS")
 SPREAD_UM = 6.0
 
 
-def pads(die):
-    # Each rail has its own 40 um lattice, and the VSS lattice is offset by half a pitch both ways,
-    # so the bumps form a checkerboard centred on the die.
+def pads(die, rail, boxes):
+    # Each rail has its bumps on a 40 um lattice, centred on its own straps across them, and the
+    # VSS rows sit half a pitch above the VDD rows.
     left, bottom, right, top = die
-    middle_x, middle_y = (left + right) / 2, (bottom + top) / 2
     half = PAD_UM / 2
-    step = PITCH_UM / 2
-    found = {rail: [] for rail in RAILS}
-    reach_x = int((right - left) / step) + 1
-    reach_y = int((top - bottom) / step) + 1
-    for a in range(-reach_x, reach_x + 1):
-        for b in range(-reach_y, reach_y + 1):
-            if (a - b) % 2:
-                continue
-            x, y = middle_x + a * step, middle_y + b * step
-            if x - half < left or x + half > right or y - half < bottom or y + half > top:
-                continue
-            found["VDD" if a % 2 == 0 else "VSS"].append((x, y))
-    return found
+    across_x = sum(b[3] - b[1] > b[2] - b[0] for b in boxes) * 2 >= len(boxes)
+    centres = sorted({round((b[0] + b[2]) / 2 if across_x else (b[1] + b[3]) / 2, 3) for b in boxes})
+    low, high = (left, right) if across_x else (bottom, top)
+    centres = [c for c in centres if c - half >= low and c + half <= high]
+    if not centres:
+        return []
+    lanes = [c for c in centres if abs((c - centres[0]) / PITCH_UM - round((c - centres[0]) / PITCH_UM)) * PITCH_UM < 0.5]
+    start, end = (bottom, top) if across_x else (left, right)
+    middle = (start + end) / 2 + (PITCH_UM / 2 if rail == "VSS" else 0.0)
+    reach = int((end - start) / PITCH_UM) + 1
+    rows = [middle + k * PITCH_UM for k in range(-reach, reach + 1)]
+    rows = [r for r in rows if r - half >= start and r + half <= end]
+    return [(lane, row) if across_x else (row, lane) for lane in lanes for row in rows]
 
 
 def straps(block, rail, units, layer_name):
@@ -91,11 +90,12 @@ def main():
     die = tuple(v / units for v in (area.xMin(), area.yMin(), area.xMax(), area.yMax()))
 
     lines, faults = [], []
-    for rail, centres in pads(die).items():
+    for rail in RAILS:
         boxes = straps(block, rail, units, args.layer)
         if not boxes:
             faults.append(f"{rail} has no straps on {args.layer}")
             continue
+        centres = pads(die, rail, boxes)
         points = []
         for centre in centres:
             under = feed_points(centre, boxes)

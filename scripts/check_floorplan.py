@@ -48,6 +48,9 @@ UTILIZATION_BAND = (49.0, 56.0)
 # macro stacks sit against the core edges, beyond the halo by no more than this
 EDGE_MARGIN_UM = 4.0
 
+# synchronizer stages stay off the chains
+SYNCHRONIZERS = ("dcn_sync", "dcn_reset_sync")
+
 CHANNEL_MAX_UM = 12.0
 EAST_COLUMN_UM = 28.0
 
@@ -369,6 +372,11 @@ def check_utilization(layout, settings, findings):
                   f"{share:.1f}% of {free:.0f} um2 outside macros and halos ({len(cells)} cells, {used:.0f} um2), band {low:g} to {high:g}%")
 
 
+def synchronizer(inst):
+    module = inst.getModule()
+    return module is not None and module.getName().startswith(SYNCHRONIZERS)
+
+
 def is_flop(master):
     return master.getName().startswith(("DFF", "SDF"))
 
@@ -486,7 +494,7 @@ def check_chains(layout, level, settings, stage, findings):
     findings.item("scan/clocks", not mixed, f"each chain on its own clock; mixed or untraced: {', '.join(mixed[:4]) or 'none'}")
     off = [inst.getName() for inst in scan if inst.getName() not in on_chain]
     findings.item("scan/coverage", not off, f"scan flops on no chain: {len(off)}" + (f", e.g. {off[0]}" if off else ""))
-    plain = [inst.getName() for inst in flops if inst.findITerm("SI") is None and "sync" not in inst.getName()]
+    plain = [inst.getName() for inst in flops if inst.findITerm("SI") is None and not synchronizer(inst)]
     findings.item("scan/plain_flops", not plain, f"flops without scan outside synchronizers: {len(plain)}" + (f", e.g. {plain[0]}" if plain else ""))
 
 

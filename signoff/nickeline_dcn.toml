@@ -7,7 +7,7 @@ slice_views = "build/dcn_slice"
 
 [files]
 synth = "build/nickeline_dcn/1_synth.v"
-odb = "build/nickeline_dcn/3_place.odb"
+odb = "build/nickeline_dcn/5_place.odb"
 gds = "build/nickeline_dcn/6_final.gds"
 
 [[mode]]
@@ -116,10 +116,82 @@ from = ["u_ahb_regs.held_*"]
 reason = "the held set and command bits stay unchanged from the request toggle until its acknowledge returns"
 
 # core to fabric
+# Synthesis merges the load status register with u_feature_in.beat_weight, which holds the same
+# level, so that register launches the load status.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_cdc.acknowledge_toggle*", "u_config_cdc.clear_acknowledge*", "u_config_cdc.status_group_active*", "u_config_cdc.status_load_active*"]
+from = ["u_config_cdc.acknowledge_toggle*", "u_config_cdc.clear_acknowledge*", "u_config_cdc.status_group_active*", "u_feature_in.beat_weight*"]
 reason = "acknowledge toggle, clear acknowledge and status levels, each into two flops on hclk"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
+reason = "the top four bits of a descriptor beat carry no field"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats SEQ as NONSEQ"
 
 [power]
 workload = "test=workload"
+
+# bumps of 16 um on a 40 um pitch a rail, three feed points on each M9 strap under a bump,
+# written by scripts/bump_sources.py from the top's grid
+sources.VDD = [
+  ["M9", 14.54, 36.755], ["M9", 14.54, 42.755], ["M9", 14.54, 48.755], ["M9", 14.54, 76.755],
+  ["M9", 14.54, 82.755], ["M9", 14.54, 88.755], ["M9", 14.54, 116.755], ["M9", 14.54, 122.755],
+  ["M9", 14.54, 128.755], ["M9", 54.54, 36.755], ["M9", 54.54, 42.755], ["M9", 54.54, 48.755],
+  ["M9", 54.54, 76.755], ["M9", 54.54, 82.755], ["M9", 54.54, 88.755], ["M9", 54.54, 116.755],
+  ["M9", 54.54, 122.755], ["M9", 54.54, 128.755], ["M9", 94.54, 36.755], ["M9", 94.54, 42.755],
+  ["M9", 94.54, 48.755], ["M9", 94.54, 76.755], ["M9", 94.54, 82.755], ["M9", 94.54, 88.755],
+  ["M9", 94.54, 116.755], ["M9", 94.54, 122.755], ["M9", 94.54, 128.755], ["M9", 134.54, 36.755],
+  ["M9", 134.54, 42.755], ["M9", 134.54, 48.755], ["M9", 134.54, 76.755], ["M9", 134.54, 82.755],
+  ["M9", 134.54, 88.755], ["M9", 134.54, 116.755], ["M9", 134.54, 122.755], ["M9", 134.54, 128.755],
+  ["M9", 174.54, 36.755], ["M9", 174.54, 42.755], ["M9", 174.54, 48.755], ["M9", 174.54, 76.755],
+  ["M9", 174.54, 82.755], ["M9", 174.54, 88.755], ["M9", 174.54, 116.755], ["M9", 174.54, 122.755],
+  ["M9", 174.54, 128.755], ["M9", 214.54, 36.755], ["M9", 214.54, 42.755], ["M9", 214.54, 48.755],
+  ["M9", 214.54, 76.755], ["M9", 214.54, 82.755], ["M9", 214.54, 88.755], ["M9", 214.54, 116.755],
+  ["M9", 214.54, 122.755], ["M9", 214.54, 128.755], ["M9", 254.54, 36.755], ["M9", 254.54, 42.755],
+  ["M9", 254.54, 48.755], ["M9", 254.54, 76.755], ["M9", 254.54, 82.755], ["M9", 254.54, 88.755],
+  ["M9", 254.54, 116.755], ["M9", 254.54, 122.755], ["M9", 254.54, 128.755], ["M9", 294.54, 36.755],
+  ["M9", 294.54, 42.755], ["M9", 294.54, 48.755], ["M9", 294.54, 76.755], ["M9", 294.54, 82.755],
+  ["M9", 294.54, 88.755], ["M9", 294.54, 116.755], ["M9", 294.54, 122.755], ["M9", 294.54, 128.755],
+  ["M9", 334.54, 36.755], ["M9", 334.54, 42.755], ["M9", 334.54, 48.755], ["M9", 334.54, 76.755],
+  ["M9", 334.54, 82.755], ["M9", 334.54, 88.755], ["M9", 334.54, 116.755], ["M9", 334.54, 122.755],
+  ["M9", 334.54, 128.755], ["M9", 374.54, 36.755], ["M9", 374.54, 42.755], ["M9", 374.54, 48.755],
+  ["M9", 374.54, 76.755], ["M9", 374.54, 82.755], ["M9", 374.54, 88.755], ["M9", 374.54, 116.755],
+  ["M9", 374.54, 122.755], ["M9", 374.54, 128.755],
+]
+sources.VSS = [
+  ["M9", 24.54, 16.755], ["M9", 24.54, 22.755], ["M9", 24.54, 28.755], ["M9", 24.54, 56.755],
+  ["M9", 24.54, 62.755], ["M9", 24.54, 68.755], ["M9", 24.54, 96.755], ["M9", 24.54, 102.755],
+  ["M9", 24.54, 108.755], ["M9", 24.54, 136.755], ["M9", 24.54, 142.755], ["M9", 24.54, 148.755],
+  ["M9", 64.54, 16.755], ["M9", 64.54, 22.755], ["M9", 64.54, 28.755], ["M9", 64.54, 56.755],
+  ["M9", 64.54, 62.755], ["M9", 64.54, 68.755], ["M9", 64.54, 96.755], ["M9", 64.54, 102.755],
+  ["M9", 64.54, 108.755], ["M9", 64.54, 136.755], ["M9", 64.54, 142.755], ["M9", 64.54, 148.755],
+  ["M9", 104.54, 16.755], ["M9", 104.54, 22.755], ["M9", 104.54, 28.755], ["M9", 104.54, 56.755],
+  ["M9", 104.54, 62.755], ["M9", 104.54, 68.755], ["M9", 104.54, 96.755], ["M9", 104.54, 102.755],
+  ["M9", 104.54, 108.755], ["M9", 104.54, 136.755], ["M9", 104.54, 142.755], ["M9", 104.54, 148.755],
+  ["M9", 144.54, 16.755], ["M9", 144.54, 22.755], ["M9", 144.54, 28.755], ["M9", 144.54, 56.755],
+  ["M9", 144.54, 62.755], ["M9", 144.54, 68.755], ["M9", 144.54, 96.755], ["M9", 144.54, 102.755],
+  ["M9", 144.54, 108.755], ["M9", 144.54, 136.755], ["M9", 144.54, 142.755], ["M9", 144.54, 148.755],
+  ["M9", 184.54, 16.755], ["M9", 184.54, 22.755], ["M9", 184.54, 28.755], ["M9", 184.54, 56.755],
+  ["M9", 184.54, 62.755], ["M9", 184.54, 68.755], ["M9", 184.54, 96.755], ["M9", 184.54, 102.755],
+  ["M9", 184.54, 108.755], ["M9", 184.54, 136.755], ["M9", 184.54, 142.755], ["M9", 184.54, 148.755],
+  ["M9", 224.54, 16.755], ["M9", 224.54, 22.755], ["M9", 224.54, 28.755], ["M9", 224.54, 56.755],
+  ["M9", 224.54, 62.755], ["M9", 224.54, 68.755], ["M9", 224.54, 96.755], ["M9", 224.54, 102.755],
+  ["M9", 224.54, 108.755], ["M9", 224.54, 136.755], ["M9", 224.54, 142.755], ["M9", 224.54, 148.755],
+  ["M9", 264.54, 16.755], ["M9", 264.54, 22.755], ["M9", 264.54, 28.755], ["M9", 264.54, 56.755],
+  ["M9", 264.54, 62.755], ["M9", 264.54, 68.755], ["M9", 264.54, 96.755], ["M9", 264.54, 102.755],
+  ["M9", 264.54, 108.755], ["M9", 264.54, 136.755], ["M9", 264.54, 142.755], ["M9", 264.54, 148.755],
+  ["M9", 304.54, 16.755], ["M9", 304.54, 22.755], ["M9", 304.54, 28.755], ["M9", 304.54, 56.755],
+  ["M9", 304.54, 62.755], ["M9", 304.54, 68.755], ["M9", 304.54, 96.755], ["M9", 304.54, 102.755],
+  ["M9", 304.54, 108.755], ["M9", 304.54, 136.755], ["M9", 304.54, 142.755], ["M9", 304.54, 148.755],
+  ["M9", 344.54, 16.755], ["M9", 344.54, 22.755], ["M9", 344.54, 28.755], ["M9", 344.54, 56.755],
+  ["M9", 344.54, 62.755], ["M9", 344.54, 68.755], ["M9", 344.54, 96.755], ["M9", 344.54, 102.755],
+  ["M9", 344.54, 108.755], ["M9", 344.54, 136.755], ["M9", 344.54, 142.755], ["M9", 344.54, 148.755],
+  ["M9", 384.54, 16.755], ["M9", 384.54, 22.755], ["M9", 384.54, 28.755], ["M9", 384.54, 56.755],
+  ["M9", 384.54, 62.755], ["M9", 384.54, 68.755], ["M9", 384.54, 96.755], ["M9", 384.54, 102.755],
+  ["M9", 384.54, 108.755], ["M9", 384.54, 136.755], ["M9", 384.54, 142.755], ["M9", 384.54, 148.755],
+]

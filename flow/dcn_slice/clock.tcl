@@ -1,0 +1,12 @@
+# clock wires
+# Tree wires are estimated on M5, whose resistance is a third of the platform's clock figure.
+set_wire_rc -clock -layer M5
+
+# tree cells
+set_cts_config -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set_cts_config -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# memories on the register tree
+# The tree builder gives macros their own tree, which clocks them well ahead of the flops.
+# Their clock pins leave core_clk for the build and join the nearest leaf net after it.
+set tree_memory_masters {fakeregfile_128x64 fakeram7_64x256}

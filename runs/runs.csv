@@ -1,0 +1,14 @@
+run,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells
+slice-synth-1,dcn_slice,synthesis,,,,,,3270,25101
+slice-synth-2,dcn_slice,synthesis,,,,,,3240,24925
+slice-place-1,dcn_slice,5_place,-8.6,-93.5,-10.6,,,3556.5,25426
+slice-place-2,dcn_slice,5_place,5.4,0.0,-9.5,,,3513.0,25268
+slice-place-3,dcn_slice,5_place,7.0,0.0,-9.5,,,3540.5,25521
+slice-place-4,dcn_slice,5_place,35.8,0.0,-9.5,,,3557.9,25625
+slice-place-5,dcn_slice,5_place,41.9,0.0,-9.5,,,3524.6,25594
+top-synth-1,nickeline_dcn,synthesis,,,,,,5180,39855
+top-place-1,nickeline_dcn,5_1_global_place,-2293.8,-3494557.0,-9.2,,,5737.3,40740
+top-place-2,nickeline_dcn,5_place (check failed),,,,,,,
+top-place-3,nickeline_dcn,5_place,-56.2,-887.3,-9.4,,,5785.1,41549
+top-place-4,nickeline_dcn,5_place,-540.0,-419235.8,-9.4,,,6052.7,42971
+top-place-5,nickeline_dcn,5_place,-31.5,-170.5,-9.2,,,5736.2,41166
