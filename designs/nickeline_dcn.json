@@ -73,7 +73,9 @@
       "+test=resets",
       "+test=joint",
       "+test=ahb",
-      "+test=cases"
+      "+test=cases",
+      "+test=protocol",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

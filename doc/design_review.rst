@@ -173,3 +173,51 @@ cases. Each was settled in the specification.
        registers stay writable. A second command while one is pending gets
        an ERROR response and changes nothing. STATUS shows CMD_PENDING.
      - ``+test=ahb``
+
+Findings of later work
+======================
+
+The unit tests, the protocol models and the specification work found three
+more faults in the plan as it stood. Each was fixed in the design before the
+first full-size synthesis.
+
+.. list-table:: Findings of later work
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - W = 1, both streams valid. A sample on column W - 1 reads its right
+       neighbour from the slot after the tile, which is column 0 of the next
+       pass. The slot gate allows that column to be written in the same
+       cycle, so a window read meets a write of the same macro address. The
+       window model counted 16 such meetings at W = 1.
+     - medium
+     - The descriptor gate also waits for column 0 of the next pass when the
+       reach of the pixel ends at column W - 1, except on the last pass of a
+       group. Throughput is unchanged.
+     - ``make model`` (window model replays every write against every read),
+       ``+test=protocol``
+   * - L2
+     - A LOAD command is acknowledged at the edge that takes it, while the
+       group status reaches ``hclk`` through a synchronizer of its own one
+       cycle later. Software that polls STATUS can see CMD_PENDING clear
+       while GROUP_ACTIVE still reads 0.
+     - low
+     - The acknowledge toggle trails the take by three core cycles, so the
+       group and load status change first.
+     - ``+test=groups`` (STATUS during a held weight load)
+   * - L3
+     - A CTRL write while a command is pending, or a SHAPE write with
+       PASSES = 0, is refused on its write data, so ``hwdata`` reaches
+       ``hreadyout`` and ``hresp`` through logic. Between an input delay of
+       1.1 ns and an output delay of 1.1 ns on a 2.5 ns clock this leaves
+       0.225 ns after uncertainty.
+     - medium
+     - The first top placement missed it by 31.5 ps. CTRL and SHAPE writes
+       now take one wait state and the response comes from a register.
+     - top placement (no ``hwdata`` to ``hresp`` path), ``+test=ahb``

@@ -114,10 +114,13 @@ supported, and SEQ is treated like NONSEQ.
    * - IDLE or BUSY, or ``hsel`` low
      - ``hreadyout`` high, ``hresp`` low
      - None
-   * - Accepted read or write
+   * - Accepted read, or accepted write of REQUANT or BIAS0 to BIAS3
      - OKAY without wait states, ``hreadyout`` high and ``hresp`` low in the
        data phase
      - A write takes effect at the edge that ends the data phase
+   * - Accepted write of CTRL or SHAPE
+     - One wait state (``hreadyout`` low, ``hresp`` low), then OKAY
+     - The write takes effect at the edge that ends the wait state
    * - Refused transfer
      - ERROR in two cycles, first ``hreadyout`` low and ``hresp`` high, then
        both high
@@ -133,9 +136,15 @@ A transfer is refused with ERROR, and changes nothing, when:
   is 1.
 * It writes SHAPE with PASSES = 0.
 
-The last two cases depend on ``hwdata``, so the response is decided in the
-data phase. During the first cycle of an ERROR response ``hready`` is low on
-the bus, so no transfer is taken in that cycle.
+The last two cases depend on ``hwdata``. A write of CTRL or SHAPE therefore
+always takes one wait state, in which the slave samples ``hwdata``, and its
+OKAY or ERROR response follows from a register, so no path runs from
+``hwdata`` to ``hreadyout`` or ``hresp``. A refused CTRL or SHAPE write takes
+three cycles in all: the wait state and the two ERROR cycles. A transfer to
+CTRL or SHAPE that is refused on its address phase alone (wrong ``hsize`` or a
+misaligned address) gets the two-cycle ERROR at once, with no wait state. During a wait
+state and the first cycle of an ERROR response ``hready`` is low on the bus,
+so no transfer is taken in those cycles.
 
 ``hrdata`` is zero in every cycle except the data phase of a read that gets
 OKAY. While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and

@@ -489,10 +489,11 @@ accepted when all of the following hold:
 * The window columns up to min(x + 9, W - 1) of its pass have been written,
   that is, g > (nP + p)W + min(x + 9, W - 1). A column counts as written when
   its eighth beat has been accepted.
-* If x + 9 reaches W - 1 and the pass is not the last of the group, column 0
-  of the next pass has been written as well, because the right neighbour of a
-  sample on column W - 1 is read from its slot. This delays only the first
-  descriptors of a pass with W up to 9 and leaves the throughput unchanged.
+* If x + 8 reaches W - 1, so that a sample can fall on column W - 1, and the
+  pass is not the last of the group, column 0 of the next pass has been
+  written as well, because the right neighbour of a sample on column W - 1 is
+  read from its slot. This delays only the first descriptors of a pass with W
+  up to 9 and leaves the throughput unchanged.
 
 A column's last beat is written three edges after its acceptance, and the
 first window read of a descriptor accepted at a later edge comes nine edges
@@ -793,11 +794,12 @@ Size                   About 129,000 placed cells (28,000 a slice and 17,000
 =====================  ========================================================
 
 The ready outputs get the east output delay because they have no budget of
-their own. The one combinational path from an input to an output is the
-AHB-Lite error decision. A write of CTRL or SHAPE is refused on the value of
-``hwdata``, which arrives in the data phase, so ``hwdata`` reaches
-``hreadyout`` and ``hresp`` in the same cycle. That path has
-2.5 - 1.1 - 1.1 = 0.3 ns, less 75 ps of uncertainty.
+their own. No path runs from an input to an output. A write of CTRL or SHAPE
+can be refused on the value of ``hwdata``, which arrives in the data phase. A
+decision in that cycle would leave 2.5 - 1.1 - 1.1 = 0.3 ns, less 75 ps of
+uncertainty, from ``hwdata`` to ``hresp``, which the first placement missed
+by 31.5 ps. These two writes therefore take one wait state, and the response
+comes from a register.
 
 Floorplan
 =========

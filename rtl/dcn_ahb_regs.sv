@@ -119,25 +119,31 @@ module dcn_ahb_regs (
     end
   end
 
-  // the data-dependent errors see hwdata in this cycle, so hresp and hreadyout have a short path from hwdata
+  // CTRL and SHAPE writes are refused on their write data, so they take one
+  // wait state and the response comes from a register, not from hwdata
   logic command_bits;
   logic passes_zero;
-  logic data_error;
+  logic data_checked;
+  logic data_refused;
+  logic response_error;
 
   assign command_bits = hwdata[1:0] != 2'd0;
   assign passes_zero = hwdata[10:8] == 3'd0;
-  assign data_error = data_address_error || (data_command_blocked && command_bits) || (data_shape_check && passes_zero);
+  assign data_checked = data_command_free || data_command_blocked || data_shape_check;
+  assign data_refused = (data_command_blocked && command_bits) || (data_shape_check && passes_zero);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
+      response_error <= 1'b0;
       error_second <= 1'b0;
     end else begin
-      error_second <= data_error;
+      response_error <= data_refused;
+      error_second <= data_address_error || response_error;
     end
   end
 
-  assign hreadyout = !data_error;
-  assign hresp = data_error || error_second;
+  assign hreadyout = !(data_checked || data_address_error || response_error);
+  assign hresp = data_address_error || response_error || error_second;
 
   // register writes
   logic command_write;

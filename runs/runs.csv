@@ -12,3 +12,4 @@ top-place-2,nickeline_dcn,5_place (check failed),,,,,,,
 top-place-3,nickeline_dcn,5_place,-56.2,-887.3,-9.4,,,5785.1,41549
 top-place-4,nickeline_dcn,5_place,-540.0,-419235.8,-9.4,,,6052.7,42971
 top-place-5,nickeline_dcn,5_place,-31.5,-170.5,-9.2,,,5736.2,41166
+top-place-6,nickeline_dcn,5_place,-3.6,-9.7,-9.4,,,5720.1,40923

@@ -289,6 +289,7 @@ package dcn_bench_pkg;
     logic [255:0] desc [];
     logic [31:0] result [];
     longint totals [];
+    longint pixel_edge [];
 
     bit load_issued;
     bit started;
@@ -313,6 +314,7 @@ package dcn_bench_pkg;
       rows = int'(cfg.rows_m1) + 1;
       window = new[rows * passes * width * 8];
       desc = new[rows * passes * width];
+      pixel_edge = new[rows * passes * width];
       result = new[rows * width];
       for (int k = 0; k < SLICES; k++) begin
         for (int a = 0; a < 64; a++) begin
@@ -711,6 +713,114 @@ package dcn_bench_pkg;
     stimulus_source::fill_group(group, stim);
   endfunction
 
+  // descriptors of the protocol sections
+
+  typedef enum int {
+    DESC_LOW_ROWS,
+    DESC_FAR_REACH,
+    DESC_FEW_TAGS,
+    DESC_MIXED
+  } desc_kind_t;
+
+  class protocol_source;
+
+    static function logic [27:0] tap_at(int tap, int x, int rpos, int cpos, int m);
+      int dy;
+      int dx;
+      dy = rpos - 4 * (tap / 3 + 2);
+      dx = cpos - 4 * (x + tap % 3 - 1);
+      return {8'(m), 10'(dx), 10'(dy)};
+    endfunction
+
+    // all taps on rows 0 and 1, and the last in sorted order alone on its tag, so that a miss reads the lowest rows at the last read edge
+    static function logic [255:0] low_rows(int x, int width);
+      logic [255:0] d;
+      int low;
+      int high;
+      int top;
+      int last;
+      int cpos;
+      d = rand256();
+      stimulus_source::reach(x, width, low, high);
+      top = rand_percent(80) ? rand_range(1, 3) : rand_range(4, 7);
+      last = rand_range(0, 8);
+      cpos = rand_range(low, high) & ~3;
+      for (int t = 0; t < 9; t++) begin
+        int rpos;
+        rpos = (t == last) ? top : rand_range(0, top - 1);
+        d[28*t +: 28] = tap_at(t, x, rpos, cpos, rand_range(64, 255));
+      end
+      return d;
+    endfunction
+
+    // taps clamped to both ends of the reach and spread between them
+    static function logic [255:0] far_reach(int x, int width);
+      logic [255:0] d;
+      int low;
+      int high;
+      d = rand256();
+      stimulus_source::reach(x, width, low, high);
+      for (int t = 0; t < 9; t++) begin
+        int cpos;
+        case (rand_range(0, 9))
+          0, 1, 2: cpos = low - rand_range(0, 40);
+          3, 4, 5: cpos = high + rand_range(0, 40);
+          6: cpos = (low + 3 > high) ? high : rand_range(low, low + 3);
+          7: cpos = (high - 3 < low) ? low : rand_range(high - 3, high);
+          default: cpos = rand_range(low, high);
+        endcase
+        d[28*t +: 28] = tap_at(t, x, rand_range(-2, 30), cpos, rand_range(32, 255));
+      end
+      return d;
+    endfunction
+
+    // nine taps on two or three positions, so that hits follow the miss that fills their entry
+    static function logic [255:0] few_tags(int x, int width);
+      logic [255:0] d;
+      int low;
+      int high;
+      int count;
+      int rpos [3];
+      int cpos [3];
+      d = rand256();
+      stimulus_source::reach(x, width, low, high);
+      count = rand_range(2, 3);
+      for (int k = 0; k < 3; k++) begin
+        rpos[k] = rand_range(0, 28);
+        cpos[k] = rand_range(low, high);
+      end
+      for (int t = 0; t < 9; t++) begin
+        int k;
+        k = (t < count) ? t : rand_range(0, count - 1);
+        d[28*t +: 28] = tap_at(t, x, rpos[k], cpos[k], rand_range(32, 255));
+      end
+      return d;
+    endfunction
+
+    static function logic [255:0] make(desc_kind_t kind, int x, int width);
+      case (kind)
+        DESC_LOW_ROWS: return low_rows(x, width);
+        DESC_FAR_REACH: return far_reach(x, width);
+        DESC_FEW_TAGS: return few_tags(x, width);
+        default: return rand_percent(50) ? few_tags(x, width) : far_reach(x, width);
+      endcase
+    endfunction
+
+    // when repeated, every pass of a tile takes the descriptors of its first pass and so the same tags
+    static function void fill_descriptors(dcn_group group, desc_kind_t kind, bit repeated);
+      for (int i = 0; i < group.pixels(); i++) begin
+        int pass_index;
+        pass_index = i / group.width;
+        if (repeated && pass_index % group.passes != 0) begin
+          group.desc[i] = group.desc[i - group.width];
+        end else begin
+          group.desc[i] = make(kind, i % group.width, group.width);
+        end
+      end
+    endfunction
+
+  endclass
+
   function automatic dcn_config_t random_shape(int width, int passes, int rows);
     return stimulus_source::random_shape(width, passes, rows);
   endfunction
@@ -730,6 +840,8 @@ package dcn_bench_pkg;
     logic [31:0] expect_data;
     bit error;
     logic [31:0] rdata;
+    longint taken;
+    longint ended;
   } ahb_t;
 
   // expected response of each transfer, with the register shadow updated in bus order
@@ -763,6 +875,8 @@ package dcn_bench_pkg;
       t.check_data = 0;
       t.expect_data = 32'd0;
       t.expect_error = 0;
+      t.taken = -1;
+      t.ended = -1;
       if (!sel || !trans[1]) begin
         return t;
       end
@@ -805,6 +919,32 @@ package dcn_bench_pkg;
       t.check_data = !write && !error && addr != ADDR_STATUS;
       t.expect_data = register_value(addr);
       return t;
+    endfunction
+
+    // a word write of ctrl or shape is decided on hwdata, which the slave samples in a wait state;
+    // a transfer refused on its size or address is refused without one, like any other
+    static function bit wait_state(logic write, logic [11:0] addr, logic [2:0] size);
+      return write && size == 3'd2 && (addr == ADDR_CTRL || addr == ADDR_SHAPE);
+    endfunction
+
+    static function int data_cycles(ahb_t t);
+      return 1 + int'(wait_state(t.write, t.addr, t.size)) + int'(t.expect_error);
+    endfunction
+
+    static function string response_name(ahb_t t);
+      return {wait_state(t.write, t.addr, t.size) ? "a wait state, then " : "", t.expect_error ? "ERROR" : "OKAY"};
+    endfunction
+
+    static function string timing_error(ahb_t t, ahb_t behind);
+      if (t.ended - t.taken != data_cycles(t)) begin
+        return $sformatf("ahb %s %03h size %0d data %08h: %0d data-phase cycles, expected %0d (%s)", t.write ? "write" : "read", t.addr, t.size, t.wdata,
+                         t.ended - t.taken, data_cycles(t), response_name(t));
+      end
+      if (behind.taken >= 0 && behind.taken != t.ended) begin
+        return $sformatf("ahb %s %03h behind %s %03h: taken %0d cycles after the data phase ended", behind.write ? "write" : "read", behind.addr,
+                         t.write ? "write" : "read", t.addr, behind.taken - t.ended);
+      end
+      return "";
     endfunction
 
   endclass

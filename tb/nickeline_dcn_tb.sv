@@ -186,6 +186,9 @@ module nickeline_dcn_tb;
   int desc_gap_percent = 0;
   int desc_gap_max = 1;
   int desc_gap_left = 0;
+  int column_hold_low = 0;
+  int column_hold_high = 0;
+  int feat_gap_left = 0;
   bit feat_hold = 0;
   bit desc_hold = 0;
   int pause_gid = -1;
@@ -316,6 +319,9 @@ module nickeline_dcn_tb;
     #(core_drive);
     if (feat_fire) begin
       if (feat_queue.size() > 0) begin
+        if (column_hold_high > 0 && feat_queue[0].kind == KIND_WINDOW && feat_queue[0].index % 8 == 7) begin
+          feat_gap_left = rand_range(column_hold_low, column_hold_high);
+        end
         void'(feat_queue.pop_front());
       end
       feat_offer = 0;
@@ -325,6 +331,8 @@ module nickeline_dcn_tb;
     end
     if (feat_queue.size() == 0) begin
       feat_offer = 0;
+    end else if (feat_gap_left > 0) begin
+      feat_gap_left--;
     end else if (!feat_offer && !feat_hold && !rand_percent(feat_stall_percent)) begin
       feat_offer = 1;
     end
@@ -374,6 +382,36 @@ module nickeline_dcn_tb;
 
   // core monitor
 
+  longint overwrite_margin = 1000000;
+  int overwrite_beats = 0;
+  int overwrites_at_gate = 0;
+
+  // the old column of a slot can be read by the pixels up to min(g' + 9, e'), and the last of them must be 16 edges old
+  function automatic void check_overwrite(dcn_group g, int column, longint e);
+    int previous;
+    int pass_end;
+    int reader;
+    longint margin;
+    previous = column - 128;
+    pass_end = (previous / g.width) * g.width + g.width - 1;
+    reader = (previous + 9 < pass_end) ? previous + 9 : pass_end;
+    if (g.desc_accepted <= reader) begin
+      report_error($sformatf("window column %0d of group %0d accepted before pixel %0d, which can read the old column of its slot", column, g.id, reader));
+      return;
+    end
+    margin = e - g.pixel_edge[reader];
+    overwrite_beats++;
+    if (margin < overwrite_margin) begin
+      overwrite_margin = margin;
+    end
+    if (margin == 16) begin
+      overwrites_at_gate++;
+    end
+    if (margin < 16) begin
+      report_error($sformatf("window column %0d of group %0d accepted %0d edges after pixel %0d, which can read the old column of its slot", column, g.id, margin, reader));
+    end
+  endfunction
+
   function automatic void feature_accepted(longint e);
     beat_t beat;
     dcn_group g;
@@ -407,6 +445,9 @@ module nickeline_dcn_tb;
       if (g.weights_accepted != g.weight_beats()) begin
         report_error($sformatf("window beat of group %0d accepted after %0d of %0d weight beats", g.id, g.weights_accepted, g.weight_beats()));
       end
+      if (beat.index >= 8 * 128) begin
+        check_overwrite(g, beat.index / 8, e);
+      end
       g.window_accepted++;
     end
   endfunction
@@ -439,6 +480,10 @@ module nickeline_dcn_tb;
     if (g.window_accepted < (pass_index * g.width + reach_col + 1) * 8) begin
       report_error($sformatf("pixel %0d of group %0d accepted with %0d window beats, its columns need %0d", item.index, g.id, g.window_accepted, (pass_index * g.width + reach_col + 1) * 8));
     end
+    if (x + 8 >= g.width - 1 && pass_index < g.rows * g.passes - 1 && g.window_accepted < ((pass_index + 1) * g.width + 1) * 8) begin
+      report_error($sformatf("pixel %0d of group %0d accepted with %0d window beats, column 0 of the next pass needs %0d", item.index, g.id, g.window_accepted, ((pass_index + 1) * g.width + 1) * 8));
+    end
+    g.pixel_edge[item.index] = e;
     if (g.desc_accepted == 0) begin
       g.first_desc_edge = e;
     end
@@ -528,27 +573,37 @@ module nickeline_dcn_tb;
 
   // ahb-lite monitor
 
+  localparam int PHASE_NONE = 0;
+  localparam int PHASE_WAIT = 1;
+  localparam int PHASE_RESPONSE = 2;
+  localparam int PHASE_ERROR_SECOND = 3;
+
   bit ahb_armed = 0;
   bit ahb_reset_applied = 0;
-  bit monitor_data_phase = 0;
+  int monitor_phase = PHASE_NONE;
   bit monitor_write = 0;
-  bit monitor_error_second = 0;
 
   always @(negedge hclk) begin
     if (ahb_armed && !bench_log::finished) begin
       if ($isunknown({hreadyout, hresp}) || $isunknown(hrdata)) begin
         report_error($sformatf("unknown ahb output hreadyout=%b hresp=%b hrdata=%h", hreadyout, hresp, hrdata));
-      end else if (ahb_reset_applied || !monitor_data_phase) begin
+      end else if (ahb_reset_applied || monitor_phase == PHASE_NONE) begin
         if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0) begin
           report_error($sformatf("ahb outside a data phase: hreadyout=%b hresp=%b hrdata=%08h", hreadyout, hresp, hrdata));
         end
-      end else if (monitor_error_second) begin
+      end else if (monitor_phase == PHASE_WAIT) begin
+        if (hreadyout !== 1'b0 || hresp !== 1'b0 || hrdata !== 32'd0) begin
+          report_error($sformatf("first cycle of a ctrl or shape write, expected a wait state: hreadyout=%b hresp=%b hrdata=%08h", hreadyout, hresp, hrdata));
+        end
+      end else if (monitor_phase == PHASE_ERROR_SECOND) begin
         if (hreadyout !== 1'b1 || hresp !== 1'b1 || hrdata !== 32'd0) begin
           report_error($sformatf("second error cycle: hreadyout=%b hresp=%b hrdata=%08h", hreadyout, hresp, hrdata));
         end
       end else if (hreadyout === 1'b0) begin
-        if (hresp !== 1'b1 || hrdata !== 32'd0) begin
-          report_error($sformatf("wait state without an error: hresp=%b hrdata=%08h", hresp, hrdata));
+        if (hresp !== 1'b1) begin
+          report_error($sformatf("wait state outside the first cycle of a ctrl or shape write: hresp=%b hrdata=%08h", hresp, hrdata));
+        end else if (hrdata !== 32'd0) begin
+          report_error($sformatf("hrdata %08h in the first error cycle", hrdata));
         end
       end else if (hresp === 1'b1) begin
         report_error("error response of one cycle");
@@ -561,22 +616,17 @@ module nickeline_dcn_tb;
         ahb_armed = 1;
       end
       ahb_reset_applied = 1;
-      monitor_data_phase = 0;
-      monitor_error_second = 0;
+      monitor_phase = PHASE_NONE;
     end else begin
       ahb_reset_applied = 0;
-      if (monitor_data_phase) begin
-        if (monitor_error_second || hreadyout === 1'b1) begin
-          monitor_data_phase = 0;
-          monitor_error_second = 0;
-        end else begin
-          monitor_error_second = 1;
-        end
-      end
+      case (monitor_phase)
+        PHASE_WAIT: monitor_phase = PHASE_RESPONSE;
+        PHASE_RESPONSE: monitor_phase = (hreadyout === 1'b1) ? PHASE_NONE : PHASE_ERROR_SECOND;
+        default: monitor_phase = PHASE_NONE;
+      endcase
       if (hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1) begin
-        monitor_data_phase = 1;
+        monitor_phase = register_model::wait_state(hwrite, haddr, hsize) ? PHASE_WAIT : PHASE_RESPONSE;
         monitor_write = hwrite;
-        monitor_error_second = 0;
       end
     end
   end
@@ -600,6 +650,19 @@ module nickeline_dcn_tb;
     hsize = 3'd2;
   endtask
 
+  // the group of the load command on the bus, marked as loaded at the edge that ends the command's wait state
+  dcn_group load_group = null;
+
+  function automatic void load_took_effect();
+    if (load_group == null) begin
+      return;
+    end
+    if (!load_group.load_issued) begin
+      load_group.load_issued = 1;
+      load_group.load_time = $realtime;
+    end
+  endfunction
+
   // one master process runs each ahb_list, and aligned means the caller already stands just after an hclk edge
   int ahb_requests = 0;
   int ahb_served = 0;
@@ -620,9 +683,11 @@ module nickeline_dcn_tb;
     forever begin
       int a;
       int d;
+      bit wait_ended;
       wait (ahb_requests != ahb_served);
       a = 0;
       d = -1;
+      wait_ended = 0;
       while (a < ahb_list.size() || d >= 0) begin
         if (!ahb_aligned) begin
           @(posedge hclk);
@@ -630,6 +695,9 @@ module nickeline_dcn_tb;
         end
         ahb_aligned = 0;
         hready_low = 1'b0;
+        if (wait_ended && ahb_list[d].addr == ADDR_CTRL && !ahb_list[d].expect_error) begin
+          load_took_effect();
+        end
         if (a < ahb_list.size()) begin
           hsel = ahb_list[a].sel;
           haddr = ahb_list[a].addr;
@@ -648,7 +716,9 @@ module nickeline_dcn_tb;
         if (hresetn !== 1'b1) begin
           bench_stop("ahb transfer during hresetn");
         end
+        wait_ended = d >= 0 && hreadyout === 1'b0 && hresp === 1'b0;
         if (d >= 0 && hreadyout === 1'b1) begin
+          ahb_list[d].ended = hclk_edges;
           ahb_list[d].error = hresp;
           ahb_list[d].rdata = hrdata;
           if (hresp !== ahb_list[d].expect_error) begin
@@ -661,6 +731,7 @@ module nickeline_dcn_tb;
         end
         if (a < ahb_list.size() && hready === 1'b1) begin
           if (ahb_list[a].sel && ahb_list[a].trans[1]) begin
+            ahb_list[a].taken = hclk_edges;
             d = a;
           end
           a++;
@@ -673,6 +744,25 @@ module nickeline_dcn_tb;
       ahb_served = ahb_requests;
     end
   end
+
+  // data phases of the list as run, without foreign wait states
+  function automatic void check_timing();
+    for (int i = 0; i < ahb_list.size(); i++) begin
+      ahb_t behind;
+      string message;
+      if (ahb_list[i].taken < 0) begin
+        continue;
+      end
+      behind = transfer(0, ADDR_STATUS, 32'd0, 3'd2, 2'b00);
+      if (i + 1 < ahb_list.size()) begin
+        behind = ahb_list[i + 1];
+      end
+      message = register_model::timing_error(ahb_list[i], behind);
+      if (message != "") begin
+        report_error(message);
+      end
+    end
+  endfunction
 
   task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
     ahb_list.delete();
@@ -731,15 +821,8 @@ module nickeline_dcn_tb;
   task automatic command(bit commit, bit load, dcn_group group = null);
     wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 4000, "no command pending");
     register_model::ctrl_expect_error = 0;
-    ahb_write(ADDR_CTRL, {30'd0, load, commit});
-    if (ahb_list[0].error) begin
-      return;
-    end
-    if (commit) begin
-      applied_cfg = register_model::writable;
-    end
     if (load) begin
-      if (group == null || group.cfg != applied_cfg) begin
+      if (group == null || group.cfg != (commit ? register_model::writable : applied_cfg)) begin
         bench_stop("bench: the loaded group does not use the applied configuration");
       end
       while (next_load_id < group.id) begin
@@ -748,9 +831,25 @@ module nickeline_dcn_tb;
         end
         next_load_id++;
       end
+      load_group = group;
+    end
+
+    ahb_write(ADDR_CTRL, {30'd0, load, commit});
+    if (ahb_list[0].error) begin
+      if (load) begin
+        group.load_issued = 0;
+      end
+      load_group = null;
+      return;
+    end
+
+    load_took_effect();
+    load_group = null;
+    if (commit) begin
+      applied_cfg = register_model::writable;
+    end
+    if (load) begin
       next_load_id = group.id + 1;
-      group.load_issued = 1;
-      group.load_time = $realtime;
     end
   endtask
 
@@ -764,6 +863,18 @@ module nickeline_dcn_tb;
     if (fit) begin
       g.fit_requant(rand_range(60, 400));
     end
+    g.compute_results();
+    group_list.push_back(g);
+    return g;
+  endfunction
+
+  function automatic dcn_group new_directed_group(dcn_config_t cfg, desc_kind_t kind, bit repeated, string label);
+    dcn_group g;
+    g = new(group_list.size(), cfg, label);
+    fill_group(g, stimulus_mixed());
+    protocol_source::fill_descriptors(g, kind, repeated);
+    g.compute_totals();
+    g.fit_requant(rand_range(60, 400));
     g.compute_results();
     group_list.push_back(g);
     return g;
@@ -931,6 +1042,9 @@ module nickeline_dcn_tb;
   int load_offsets = 16;
   int release_rounds = 6;
   int register_rounds = 4;
+  int read_age_tiles = 240;
+  int clear_tiles = 8;
+  int protocol_rounds = 9;
 
   // sustained workload
 
@@ -1587,6 +1701,7 @@ module nickeline_dcn_tb;
         end
       end
       ahb_run();
+      check_timing();
       for (int i = 0; i < ahb_list.size(); i++) begin
         if (ahb_list[i].addr == ADDR_STATUS && ahb_list[i].rdata != 32'd0) begin
           report_error($sformatf("STATUS %08h while idle", ahb_list[i].rdata));
@@ -1603,7 +1718,24 @@ module nickeline_dcn_tb;
       ahb_list.push_back(transfer(1, registers[i], rand32() | 32'h0000_0700));
       ahb_list.push_back(transfer(0, registers[i]));
       ahb_run();
+      check_timing();
     end
+
+    // ctrl and shape writes, accepted and refused, each with a transfer right behind
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, shape_word(small_shape())));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, rand32() & ~32'h0000_0700));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, rand32() & ~32'h0000_0003));
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, rand32() | 32'h0000_0100));
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, 32'h0000_0000));
+    ahb_list.push_back(transfer(1, ADDR_REQUANT, rand32()));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h0000_0000));
+    ahb_list.push_back(transfer(0, ADDR_STATUS));
+    ahb_list.push_back(transfer(0, ADDR_SHAPE));
+    ahb_list.push_back(transfer(0, ADDR_REQUANT));
+    ahb_run();
+    check_timing();
 
     // refused transfers change nothing
     ahb_list.delete();
@@ -1629,6 +1761,7 @@ module nickeline_dcn_tb;
       end
     end
     ahb_run();
+    check_timing();
     check_registers();
     expect_status(32'hF, 32'h0, "no command from refused transfers");
 
@@ -1644,6 +1777,7 @@ module nickeline_dcn_tb;
     ahb_list.push_back(transfer(0, ADDR_SHAPE, 32'd0, 3'd2, 2'b00));
     ahb_list.push_back(transfer(0, ADDR_STATUS));
     ahb_run();
+    check_timing();
     check_registers();
     expect_status(32'hF, 32'h0, "no command from idle or busy transfers");
 
@@ -1654,6 +1788,7 @@ module nickeline_dcn_tb;
     ahb_list.push_back(transfer(0, ADDR_CTRL));
     ahb_list.push_back(transfer(0, ADDR_STATUS));
     ahb_run();
+    check_timing();
     expect_status(32'hF, 32'h0, "no command from empty ctrl writes");
 
     // an error response followed at once by a pipelined transfer
@@ -1665,6 +1800,7 @@ module nickeline_dcn_tb;
     ahb_list.push_back(transfer(1, ADDR_SHAPE, 32'h0000_0000));
     ahb_list.push_back(transfer(0, ADDR_SHAPE));
     ahb_run();
+    check_timing();
 
     // a command held behind a foreign wait state is taken once
     g = new_group(random_shape(3, 1, 1), stimulus_mixed(), "commanded behind wait states");
@@ -1674,13 +1810,14 @@ module nickeline_dcn_tb;
     t = transfer(1, ADDR_CTRL, 32'h3);
     t.hold = 2;
     ahb_list.push_back(t);
+    load_group = g;
     ahb_run();
     if (!ahb_list[0].error) begin
+      load_took_effect();
       applied_cfg = register_model::writable;
-      g.load_issued = 1;
-      g.load_time = $realtime;
       next_load_id = g.id + 1;
     end
+    load_group = null;
     wait_done(g);
 
     // a second command while one is pending is refused and the register set stays writable
@@ -1690,9 +1827,13 @@ module nickeline_dcn_tb;
     wait_status(STATUS_LOAD_ACTIVE, STATUS_LOAD_ACTIVE, 200, "weight load");
     h = new_group(random_shape(9, 1, 2), stimulus_mixed(), "committed while busy");
     configure(h.cfg);
-    command(1, 0);
-    register_model::ctrl_expect_error = 1;
+    wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 4000, "no command pending");
+
+    // the commit waits behind the weight load, so the commands right behind it are refused
     ahb_list.delete();
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h1));
+    applied_cfg = register_model::writable;
+    register_model::ctrl_expect_error = 1;
     ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h1));
     ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h2));
     ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h3));
@@ -1700,12 +1841,15 @@ module nickeline_dcn_tb;
     ahb_list.push_back(transfer(1, ADDR_SHAPE, shape_word(random_shape(100, 5, 7))));
     ahb_list.push_back(transfer(0, ADDR_SHAPE));
     ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h1));
+    ahb_list.push_back(transfer(1, ADDR_SHAPE, rand32() & ~32'h0000_0700));
+    ahb_list.push_back(transfer(1, ADDR_CTRL, 32'h3));
     ahb_list.push_back(transfer(1, ADDR_BIAS0, rand32()));
     ahb_list.push_back(transfer(0, ADDR_BIAS0));
     ahb_run();
+    check_timing();
     register_model::ctrl_expect_error = 0;
-    if ((ahb_list[3].rdata & 32'hF) != (STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE | STATUS_LOAD_ACTIVE)) begin
-      report_error($sformatf("STATUS %08h with a commit pending behind a weight load", ahb_list[3].rdata));
+    if ((ahb_list[4].rdata & 32'hF) != (STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE | STATUS_LOAD_ACTIVE)) begin
+      report_error($sformatf("STATUS %08h with a commit pending behind a weight load", ahb_list[4].rdata));
     end
     check_registers();
     feat_hold = 0;
@@ -1790,6 +1934,121 @@ module nickeline_dcn_tb;
     end
   endtask
 
+  // counterexamples of the protocol models (model/rumur) and the window model (model/dcn_model.py), one directed section each
+
+  localparam int ROUND_READ_AGE = 0;
+  localparam int ROUND_OVERWRITE = 1;
+  localparam int ROUND_DESC_GATE = 3;
+  localparam int ROUND_CACHE_CLEAR = 5;
+  localparam int ROUND_FEW_TAGS = 7;
+
+  // the group and stream setting of each round
+  function automatic dcn_group protocol_group(int round);
+    dcn_config_t cfg;
+    desc_kind_t kind;
+    bit repeated;
+    string label;
+    dcn_group g;
+    int pick;
+    repeated = 0;
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    desc_gap_percent = 0;
+    column_hold_low = 0;
+    column_hold_high = 0;
+    if (round < ROUND_OVERWRITE) begin
+      // read-done delay, with the window 128 columns ahead so that every overwrite waits at the gate
+      // expected: a delay under 16 cycles overwrites a slot that the last taps of its pixel still read, a gate error and wrong results; passes otherwise
+      cfg = random_shape(1, 1, read_age_tiles);
+      kind = DESC_LOW_ROWS;
+      label = "read-done delay";
+    end else if (round < ROUND_DESC_GATE) begin
+      // slot-overwrite gate at W = 128 with gaps in pass 0, one of them long near the end of the pass, and pass 1 waiting at the gate
+      // expected: a gate one column short lets pass 1 overwrite a column that a pixel held back by a gap still reads, a gate error and wrong results; passes otherwise
+      cfg = random_shape(128, 2, 1);
+      kind = DESC_FAR_REACH;
+      label = $sformatf("overwrite gate %0d", round - ROUND_OVERWRITE);
+      desc_gap_percent = 25;
+      desc_gap_max = 40;
+    end else if (round < ROUND_CACHE_CLEAR) begin
+      // descriptor gate at W = 8 and W = 128, each column arriving just in time
+      // expected: a gate one column early accepts a pixel before a column it can reach or before column 0 of the next pass, a gate error, and on the last pass wrong results; passes otherwise
+      pick = (round == ROUND_DESC_GATE) ? 8 : 128;
+      cfg = random_shape(pick, (pick == 8) ? 3 : 2, (pick == 8) ? 2 : 1);
+      kind = DESC_FAR_REACH;
+      label = $sformatf("descriptor gate W=%0d", pick);
+      column_hold_low = 6;
+      column_hold_high = 24;
+    end else if (round < ROUND_FEW_TAGS) begin
+      // tag cache at a pass start, every pass of a tile with the same tags on new window data
+      // expected: a cache kept across a pass start hits on vectors of the previous pass and gives wrong results; passes otherwise
+      pick = round - ROUND_CACHE_CLEAR + 1;
+      cfg = random_shape(pick, 3, clear_tiles / pick);
+      kind = DESC_MIXED;
+      repeated = 1;
+      label = $sformatf("cache clear W=%0d", pick);
+    end else begin
+      // hits in the cycle right after the miss that fills their entry
+      // expected: a vector store that gives such a hit the entry as it was before that miss gives wrong results; passes otherwise
+      pick = (round == ROUND_FEW_TAGS) ? 16 : 3;
+      cfg = random_shape(pick, 2, 2);
+      kind = DESC_FEW_TAGS;
+      label = $sformatf("hit after miss W=%0d", pick);
+    end
+    g = new_directed_group(cfg, kind, repeated, label);
+    if (round >= ROUND_OVERWRITE && round < ROUND_DESC_GATE) begin
+      pause_gid = g.id;
+      pause_index = (round == ROUND_OVERWRITE) ? 127 : rand_range(118, 126);
+      pause_cycles = rand_range(120, 200);
+    end
+    return g;
+  endfunction
+
+  task automatic test_protocol();
+    int section_start [6] = '{ROUND_READ_AGE, ROUND_OVERWRITE, ROUND_DESC_GATE, ROUND_CACHE_CLEAR, ROUND_FEW_TAGS, protocol_rounds};
+    int section;
+    int first;
+    int last;
+    dcn_group g;
+
+    // one section alone with +section=1 to 5
+    section = 0;
+    void'($value$plusargs("section=%d", section));
+    first = (section >= 1 && section <= 5) ? section_start[section - 1] : 0;
+    last = (section >= 1 && section <= 5) ? section_start[section] : protocol_rounds;
+
+    for (int round = first; round < last; round++) begin
+      g = protocol_group(round);
+      desc_hold = (round < ROUND_DESC_GATE);
+      start_group(g);
+
+      // descriptors held until the window is 128 columns ahead, about 1100 cycles after the weight load at W = 1
+      if (round < ROUND_DESC_GATE) begin
+        wait_started(g);
+        while ((g.weights_accepted < g.weight_beats() || g.window_accepted < 8 * 128) && !g.aborted) begin
+          @(posedge core_clk);
+        end
+        wait_core((round == ROUND_READ_AGE) ? 76 : 0);
+        desc_hold = 0;
+      end
+
+      // gaps in pass 0 only
+      if (round >= ROUND_OVERWRITE && round < ROUND_DESC_GATE) begin
+        wait_pixels(g, 128);
+        desc_gap_percent = 0;
+      end
+
+      wait_done(g);
+      if (round < ROUND_DESC_GATE) begin
+        $display("NOTE %s: %0d overwriting beats, %0d at the earliest edge the gate allows, closest %0d edges after the last reader",
+                 g.label, overwrite_beats, overwrites_at_gate, overwrite_margin);
+        overwrite_beats = 0;
+        overwrites_at_gate = 0;
+        overwrite_margin = 1000000;
+      end
+    end
+  endtask
+
   // watchdog
 
   initial begin
@@ -1824,6 +2083,7 @@ module nickeline_dcn_tb;
       "joint": test_joint();
       "ahb": test_ahb();
       "cases": test_cases();
+      "protocol": test_protocol();
       default: bench_stop({"unknown test ", test_name});
     endcase
     wait_all_done();
