@@ -105,8 +105,8 @@ corrected, and the specification describes the corrected design.
        columns. A clamped position has a zero fraction, and that term is
        forced to zero.
      - ``+test=cases`` (samples on row 7 and column W - 1 at each fraction),
-       ``+test=random``, and a bench assertion that the four reads hit four
-       banks
+       ``+test=random``, and an assertion in ``dcn_window`` that every read
+       enables exactly one macro of each of the four banks
 
 The review also checked, and found to hold, the one-to-one bank mapping, the
 consistency of tags and vector stores through hits, misses, eviction and the
@@ -201,7 +201,9 @@ first full-size synthesis.
        reach of the pixel ends at column W - 1, except on the last pass of a
        group. Throughput is unchanged.
      - ``make model`` (window model replays every write against every read),
-       ``+test=protocol``
+       ``+test=protocol``, and an assertion in ``dcn_window`` that no read and
+       write meet on one macro address (it fired at 12.0 us of
+       ``+test=protocol`` on a copy of the RTL without the extra wait)
    * - L2
      - A LOAD command is acknowledged at the edge that takes it, while the
        group status reaches ``hclk`` through a synchronizer of its own one

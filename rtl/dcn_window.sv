@@ -56,7 +56,21 @@ module dcn_window (
     assign write_enable[2*bank] = write_bank && !write_row[2];
     assign write_enable[2*bank+1] = write_bank && write_row[2];
 
+    // one macro of every bank per neighbourhood read
+    always_ff @(posedge clk) begin
+      if (read_valid) begin
+        assert (read_enable[2*bank] != read_enable[2*bank+1]);
+      end
+    end
+
     for (genvar half = 0; half < 2; half++) begin : g_half
+      // flow control keeps a read and a write of one macro address apart
+      always_ff @(posedge clk) begin
+        if (read_enable_q[2*bank+half] && write_enable[2*bank+half]) begin
+          assert (bank_address_q[bank] != write_address);
+        end
+      end
+
       dcn_sram_2p_128x64 u_sram (
         .clk           (clk),
         .read_enable   (read_enable_q[2*bank+half]),
