@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are synthesized at full size and p
 | Slice utilization | 52% at first placement | 52.1% | slice-place-5 |
 | Outline | about 2.5:1, west to east | die 407.2 um x 165.5 um (2.46:1), slice 82.1 um x 144.2 um, 10 um channels | top-place-6 |
 | SLVT share | at most 32% of cells | slice 0.0%, top 8.9% (cells of the placed databases) | slice-place-5, top-place-6 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 | `signoff run --only mutants` on the eight-run bench |
 | Clock skew across the hierarchy | at most 100 ps | not run (no clock tree yet) | |
 | Static IR drop | 3% per rail (2.5% top, 0.5% slice) | not run | |
 | DRC, LVS, antennas | clean | not run (nothing routed) | |
@@ -49,6 +49,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
+On a clean checkout `make ci` ran its eight steps in 13 min 18 s (8 passed, 0 failed), with eight cores.
+
 | Target | What it does |
 |---|---|
 | `make ci` | sign-off function checks (lock, design, bench) and mutants at both levels, the slice flow through global placement, the early sign-off checks of both levels, and the floorplan check |
@@ -58,4 +60,4 @@ The test command, which `.ci/run` calls, is
 
 ## What is open
 
-Clock trees, routing, GDS, the hand-off views, the full sign-off runs and the late kit update are not done. `signoff/pending` lists each sign-off check that cannot pass yet, with its reason. The four-state reset simulation and the scan shift simulation are not written yet. Four mutants of the top and six of the slice survive; they and their reasons are listed in `runs/mutants.rst`.
+Clock trees, routing, GDS, the hand-off views, the full sign-off runs and the late kit update are not done. `signoff/pending` lists each sign-off check that cannot pass yet, with its reason. The four-state reset simulation, the scan shift simulation and coverage are not in place yet. Four mutants of the top and six of the slice survive; they and their reasons are listed in `runs/mutants.rst`.
