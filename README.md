@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are synthesized at full size and p
 | Slice utilization | 52% at first placement | 52.1% | slice-place-5 |
 | Outline | about 2.5:1, west to east | die 407.2 um x 165.5 um (2.46:1), slice 82.1 um x 144.2 um, 10 um channels | top-place-6 |
 | SLVT share | at most 32% of cells | slice 0.0%, top 8.9% (cells of the placed databases) | slice-place-5, top-place-6 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 | `signoff run --only mutants` on the eight-run bench |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 | `signoff run --only mutants` in `make ci` |
 | Clock skew across the hierarchy | at most 100 ps | not run (no clock tree yet) | |
 | Static IR drop | 3% per rail (2.5% top, 0.5% slice) | not run | |
 | DRC, LVS, antennas | clean | not run (nothing routed) | |
