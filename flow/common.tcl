@@ -29,6 +29,22 @@ proc open_stage {name {corner slow}} {
   read_db $build_dir/$name.odb
 }
 
+# setup at the slow corner and hold at the fast one, in one session
+# The memories have typical views only, so both corners read those, with the SDC's derates.
+proc open_stage_corners {name} {
+  global build_dir memory_libs block_views platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [cell_libraries $corner] { read_liberty -corner $corner $lib }
+    foreach lib $memory_libs { read_liberty -corner $corner $lib }
+    if {[info exists block_views]} {
+      foreach {block lef lib} $block_views { read_liberty -corner $corner [string map [list @corner $corner] $lib] }
+    }
+  }
+  read_db $build_dir/$name.odb
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
@@ -173,6 +189,17 @@ proc build_fanout_tree {port limit buffer_cell} {
     }
   }
   puts "$port tree: [llength $buffers] buffers removed, $level levels built"
+}
+
+# centres of an instance and a port, in database units
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre_of_port {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # figures for the run table

@@ -27,16 +27,6 @@ proc clock_root {iterm} {
   return ""
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc centre_of_port {name} {
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # scan flops by clock
 set domains {}
 foreach inst [$block getInsts] {

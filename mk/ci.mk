@@ -5,7 +5,7 @@ SLICE_GLOBAL ?= build/dcn_slice/5_1_global_place.odb
 SLICE_PLACED ?= build/dcn_slice/5_place.odb
 TOP_SYNTH ?= build/nickeline_dcn/1_synth.v
 
-CI_STEPS := ci-function-top ci-function-slice ci-mutants-top ci-mutants-slice \
+CI_STEPS := ci-function-top ci-function-slice ci-coverage-top ci-coverage-slice ci-mutants-top ci-mutants-slice \
 	ci-flow ci-early-slice ci-early-top ci-floorplan
 
 .PHONY: ci ci-function-top ci-function-slice ci-mutants-top ci-mutants-slice \

@@ -4,7 +4,7 @@ patience = 2
 
 [files]
 synth = "build/dcn_slice/1_synth.v"
-odb = "build/dcn_slice/5_place.odb"
+odb = "build/dcn_slice/6_final.odb"
 gds = "build/dcn_slice/6_final.gds"
 
 [[mode]]

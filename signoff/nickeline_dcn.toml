@@ -1,4 +1,4 @@
-include = "signoff/nickeline_dcn.limits.toml"
+include = ["signoff/nickeline_dcn.limits.toml", "signoff/nickeline_dcn.coverage.toml"]
 design = "designs/nickeline_dcn.json"
 patience = 4
 
@@ -7,7 +7,7 @@ slice_views = "build/dcn_slice"
 
 [files]
 synth = "build/nickeline_dcn/1_synth.v"
-odb = "build/nickeline_dcn/5_place.odb"
+odb = "build/nickeline_dcn/6_final.odb"
 gds = "build/nickeline_dcn/6_final.gds"
 
 [[mode]]

@@ -301,11 +301,11 @@ module nickeline_dcn_tb;
     sync1 <= core_rst_n;
     sync2 <= sync1;
     sync3 <= sync2;
-    ready_allowed <= sync2 && sync3;
-    if (sync3 && !sync2) begin
+    ready_allowed <= test_mode ? core_rst_n : sync2 && sync3;
+    if (!test_mode && sync3 && !sync2) begin
       core_reset_asserted(core_edges + 1);
     end
-    if (!sync3 && sync2) begin
+    if (!test_mode && !sync3 && sync2) begin
       core_reset_released(core_edges + 1);
     end
     if (!sync3) begin
@@ -980,6 +980,29 @@ module nickeline_dcn_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // in test mode the raw port is the core reset, so the bench takes each change of it as the last
+  // synchronizer stage, and a ready must be low from the first edge that samples the port low
+  task automatic core_reset_test_mode(int cycles, bit ready_high);
+    @(posedge core_clk);
+    #(core_drive);
+    if (test_mode !== 1'b1 || (ready_high && feat_ready !== 1'b1)) begin
+      bench_stop("bench: a test-mode core reset without test_mode or without the high feat_ready it checks");
+    end
+    core_rst_n = 1'b0;
+    core_reset_assert_time = $realtime;
+    core_reset_count++;
+    @(posedge core_clk);
+    #(core_drive);
+    core_reset_asserted(core_edges - 1);
+    if (ready_high && feat_ready !== 1'b0) begin
+      report_error("feat_ready still high one edge after core_rst_n fell in test mode");
+    end
+    repeat (cycles - 1) @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+    core_reset_released(core_edges);
+  endtask
+
   // hresetn low for the given number of hclk edges; the bus is idle throughout
   task automatic hclk_reset(int cycles, bit leave_aligned = 0, bit start_aligned = 0);
     if (!start_aligned) begin
@@ -1413,6 +1436,48 @@ module nickeline_dcn_tb;
     configure(g[7].cfg);
     command(1, 1, g[7]);
     wait_done(g[7]);
+
+    // core resets in test mode, first during a held weight load with the next load commanded in the reset
+    test_mode = 1'b1;
+    g[8] = new_group(random_shape(12, 2, 1), stimulus_mixed(), "cut in test mode");
+    g[9] = new_group(random_shape(20, 1, 2), stimulus_mixed(), "loaded after the test-mode reset");
+    feat_hold = 1;
+    start_group(g[8]);
+    wait_started(g[8]);
+    configure(g[9].cfg);
+    enqueue_group(g[9]);
+    fork
+      core_reset_test_mode(40, 1);
+      begin
+        wait (core_rst_n === 1'b0);
+        wait_hclk(2);
+        command(1, 1, g[9]);
+      end
+    join
+    feat_hold = 0;
+    if (!g[8].aborted) begin
+      report_error("the group cut by the test-mode core reset was not abandoned");
+    end
+
+    // then at full rate, acting at the edge before a result is due, so that result must not appear
+    wait_pixels(g[9], rand_range(8, 30));
+    begin
+      longint deadline;
+      deadline = core_edges + 100;
+      do begin
+        @(posedge core_clk);
+        #(core_drive);
+        if (core_edges > deadline) begin
+          bench_stop({"bench: no result due for the test-mode reset: ", group_progress(g[9])});
+        end
+      end while (expect_queue.size() == 0 || expect_queue[0].edge_number != core_edges + 3);
+    end
+    core_reset_test_mode(8, 0);
+    if (!g[9].aborted) begin
+      report_error("the group cut at full rate by the test-mode core reset was not abandoned");
+    end
+    probe_config("applied configuration after the test-mode resets");
+    test_mode = 1'b0;
   endtask
 
   // resets at their minimum lengths, alone and together, and in each cycle of a command handshake

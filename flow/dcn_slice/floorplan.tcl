@@ -41,7 +41,9 @@ foreach inst $banks {
 }
 
 # weight memory
-# It sits on the south edge midway between the stacks, pins facing the west stack.
+# It sits on the south edge between the stacks, pins facing the west stack. Those pins and the
+# west stack's share the channel between them, so the memory stands 8.64 um from the east
+# stack, whose channel carries that stack's pins alone.
 set weight_memory {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend weight_memory $inst }
@@ -49,8 +51,21 @@ foreach inst [$block getInsts] {
 if {[llength $weight_memory] != 1} { error "expected one weight memory, found [llength $weight_memory]" }
 set master [[lindex $weight_memory 0] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
-set x [expr {round(($core_left + $core_right - $width) / 2 / 0.054) * 0.054}]
+set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
+set east_channel 8.64
+set x [expr {round(($core_right - $bank_width - $east_channel - $width) / 0.054) * 0.054}]
 place_macro -macro_name [[lindex $weight_memory 0] getName] -location [list $x $core_bottom] -orientation R0
+
+# Its 520 signal pins share one 46.8 um edge, and global routing overflowed where they turn
+# from M4 onto the vertical layers. A strip beside that edge, 4.32 um wide, is kept free of
+# cells. It ends on a row boundary above the halo, so no row is left half covered.
+set micron [$block getDbUnitsPerMicron]
+set escape 4.32
+set row_height 0.27
+set strip_top [expr {$core_bottom + ceil(([ord::dbu_to_microns [$master getHeight]] + $macro_halo) / $row_height) * $row_height}]
+odb::dbBlockage_create $block \
+  [expr {round(($x - $escape) * $micron)}] [expr {round($core_bottom * $micron)}] \
+  [expr {round($x * $micron)}] [expr {round($strip_top * $micron)}]
 
 # pins, all on the north edge facing the spine
 # Window and weight writes come first from the west, tap records next, and the sums leave

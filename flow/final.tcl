@@ -1,0 +1,27 @@
+source flow/common.tcl
+
+open_stage_corners 6_3_route
+global_connect
+check_macros
+check_supplies
+
+# netlist and layout, written before extraction, which drops the router's patches
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $build_dir/6_final.v
+
+# extracted timing at both corners
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+record_figures 6_final
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/6_final_hold.rpt
+report_clock_skew -digits 1
