@@ -27,10 +27,15 @@ module dcn_requantize
   logic [OUT_CHANNELS-1:0][WIDTH-1:0]              rounded;
   logic [OUT_CHANNELS-1:0][WIDTH-1:0]              rounded_q;
   logic [WIDTH-1:0]                                constant_row;
+  logic [WIDTH-1:0]                                constant_row_q;
   logic [DIGITS-1:0]                               digit_one;
   logic [DIGITS-1:0]                               digit_two;
   logic [DIGITS-1:0]                               digit_negative;
+  logic [DIGITS-1:0]                               digit_one_q;
+  logic [DIGITS-1:0]                               digit_two_q;
+  logic [DIGITS-1:0]                               digit_negative_q;
   logic [WIDTH-1:0]                                negate_row;
+  logic [WIDTH-1:0]                                negate_row_q;
   logic [OUT_CHANNELS-1:0][10:0]                   shifted_value;
   logic [OUT_CHANNELS-1:0]                         shifted_high;
   logic [OUT_CHANNELS-1:0]                         shifted_low;
@@ -130,6 +135,17 @@ module dcn_requantize
     end
   end
 
+  // The scale's digits and the constant row are registered, so that the path from the
+  // configuration registers into stage 1 carries no recoding. The applied configuration
+  // changes only while the engine is idle, so the cycle of delay is never seen.
+  always_ff @(posedge core_clk) begin
+    digit_one_q <= digit_one;
+    digit_two_q <= digit_two;
+    digit_negative_q <= digit_negative;
+    negate_row_q <= negate_row;
+    constant_row_q <= constant_row;
+  end
+
   // stage 1, nine Booth rows and two constant rows reduced to two rows
   always_comb begin
     for (int o = 0; o < OUT_CHANNELS; o++) begin
@@ -143,12 +159,12 @@ module dcn_requantize
       for (int k = 0; k < DIGITS; k++) begin
         logic [ROW_WIDTH-1:0] magnitude;
         logic [ROW_WIDTH-1:0] signed_row;
-        magnitude = digit_one[k] ? single : (digit_two[k] ? double : '0);
-        signed_row = digit_negative[k] ? ~magnitude : magnitude;
+        magnitude = digit_one_q[k] ? single : (digit_two_q[k] ? double : '0);
+        signed_row = digit_negative_q[k] ? ~magnitude : magnitude;
         rows[k] = WIDTH'(signed_row ^ {1'b1, {(ROW_WIDTH-1){1'b0}}}) << (2 * k);
       end
-      rows[DIGITS] = negate_row;
-      rows[DIGITS+1] = constant_row;
+      rows[DIGITS] = negate_row_q;
+      rows[DIGITS+1] = constant_row_q;
       partial[o] = compress(rows);
     end
   end
