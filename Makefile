@@ -20,7 +20,7 @@ $(1)_RTL = $$(shell tclsh flow/sources.tcl $(1))
 $(1)_FILES = $(FLOW_COMMON) flow/$(1)/setup.tcl $(4)
 $(1)_SDC = constraints/$(1)_func.sdc
 
-.PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) place-$(2) cts-$(2) global-route-$(2) route-$(2) final-$(2) gds-$(2) image-$(2) clean-$(1)
+.PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) place-$(2) cts-$(2) global-route-$(2) route-$(2) repair-route-$(2) final-$(2) gds-$(2) image-$(2) clean-$(1)
 
 synth-$(2):
 	LEVEL=$(1) $(STAGE) build/$(1)/1_synth.v flow/synth.tcl flow/platform.tcl flow/$(1)/setup.tcl \
@@ -47,7 +47,7 @@ place-$(2): global-place-$(2)
 	  $$($(1)_SDC) build/$(1)/5_1_global_place.odb -- $(RUN_OPENROAD) flow/place.tcl
 
 cts-$(2): place-$(2)
-	LEVEL=$(1) $(STAGE) build/$(1)/6_1_cts.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1)/clock.tcl $$($(1)_FILES) \
+	LEVEL=$(1) $(STAGE) build/$(1)/6_1_cts.odb flow/cts.tcl flow/scan_reorder.tcl flow/block_clock.tcl flow/$(1)/clock.tcl $$($(1)_FILES) \
 	  $$($(1)_SDC) build/$(1)/5_place.odb -- $(RUN_OPENROAD) flow/cts.tcl
 
 global-route-$(2): cts-$(2)
@@ -58,9 +58,13 @@ route-$(2): global-route-$(2)
 	LEVEL=$(1) $(STAGE) build/$(1)/6_3_route.odb flow/detail_route.tcl $$($(1)_FILES) \
 	  build/$(1)/6_2_global_route.odb -- $(RUN_OPENROAD) flow/detail_route.tcl
 
-final-$(2): route-$(2)
+repair-route-$(2): route-$(2)
+	LEVEL=$(1) $(STAGE) build/$(1)/6_4_repair.odb flow/repair_route.tcl $$($(1)_FILES) \
+	  $$($(1)_SDC) build/$(1)/6_3_route.odb -- $(RUN_OPENROAD) flow/repair_route.tcl
+
+final-$(2): repair-route-$(2)
 	LEVEL=$(1) $(STAGE) build/$(1)/6_final.odb flow/final.tcl $$($(1)_FILES) \
-	  $$($(1)_SDC) build/$(1)/6_3_route.odb -- $(RUN_OPENROAD) flow/final.tcl
+	  $$($(1)_SDC) build/$(1)/6_4_repair.odb -- $(RUN_OPENROAD) flow/final.tcl
 
 gds-$(2): final-$(2)
 	$(STAGE) build/$(1)/6_final.gds flow/gds.sh build/$(1)/6_final.def $(5) -- flow/gds.sh $(1) $(5)

@@ -17,6 +17,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hardened blocks as well, by their pins on the clock port's net
+set port_net [[$block findBTerm core_clk] getNet]
+set block_clock_pins {}
+if {[info exists block_views]} {
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ni $tree_memory_masters} {
+      lappend block_clock_pins $iterm
+    }
+  }
+  foreach iterm $block_clock_pins { $iterm disconnect }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
 
@@ -35,7 +47,6 @@ proc ungated_tree_net {net port_net} {
   return 1
 }
 
-set port_net [[$block findBTerm core_clk] getNet]
 set leaf_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -70,6 +81,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength $block_clock_pins]} { source flow/block_clock.tcl }
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build_dir/6_1_cts_latency.rpt
 source flow/scan_reorder.tcl

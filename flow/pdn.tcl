@@ -9,11 +9,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# M1 and M2 follow the rails, M5 and M6 straps run on a 5.4 um pitch, twenty rows.
+# M1 and M2 follow the rails. M5 straps run every ten rows and M6 every twenty: the rails
+# themselves are 18 nm wide, and with M5 every twenty rows the slice dropped 1.0% on them.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

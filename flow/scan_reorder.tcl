@@ -103,7 +103,20 @@ foreach chain $scan_chains {
     set net [[$flop findITerm QN] getNet]
   }
   $exit disconnect
-  $exit connect $net
+  if {$exit eq [$block findBTerm $output]} {
+    # a port on a flop that also drives logic gets a buffer of its own
+    set index [lsearch -exact $scan_chains $chain]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] scan_out_buffer_$index]
+    set output_net [odb::dbNet_create $block scan_out_net_$index]
+    lassign [centre_of_port $output] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output_net
+    $exit connect $output_net
+  } else {
+    $exit connect $net
+  }
   puts $report "$input $output $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report

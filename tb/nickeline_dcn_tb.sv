@@ -1038,6 +1038,7 @@ module nickeline_dcn_tb;
     register_model::writable = reset_config();
     applied_cfg = reset_config();
     repeat (12) @(posedge hclk);
+    $asserton;
     #(hclk_drive);
     hresetn = 1'b1;
     @(posedge core_clk);
@@ -2124,7 +2125,10 @@ module nickeline_dcn_tb;
     bench_stop($sformatf("watchdog at core cycle %0d", core_edges));
   end
 
+  // The design's assertions hold from the first reset on. Before it, every register and the
+  // reset synchronizer itself hold power-up values, so the checks wait for the joint reset.
   initial begin
+    $assertoff;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.937;
     end

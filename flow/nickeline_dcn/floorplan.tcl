@@ -58,6 +58,8 @@ for {set index 0} {$index < 3} {incr index} {
 # pins
 # Feature and descriptor streams enter on the west edge, results leave on the east edge,
 # and the AHB-Lite slave, clocks and scan use the north edge with core_clk at its middle.
+# The AHB-Lite pins stand above the east end of the spine, where the slave is, since from the
+# middle of the edge their 70 wires overflowed the spine there at the first global route.
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -region left:2-[expr {$die_height / 2}] -group -order \
   -pin_names {feat_valid feat_ready feat_data[*]}
@@ -65,7 +67,7 @@ set_io_pin_constraint -region left:[expr {$die_height / 2}]-[expr {$die_height -
   -pin_names {desc_valid desc_ready desc_data[*]}
 set_io_pin_constraint -region right:[expr {$memory_top + 2}]-[expr {$die_height - 2}] -group -order \
   -pin_names {res_valid res_data[*]}
-set_io_pin_constraint -region top:[expr {$middle - 110}]-[expr {$middle - 8}] -group -order \
+set_io_pin_constraint -region top:[expr {$die_width - 120}]-[expr {$die_width - 12}] -group -order \
   -pin_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hrdata[*] hreadyout hresp}
 set_io_pin_constraint -region top:[expr {$middle - 4}]-[expr {$middle + 4}] -group -order \
   -pin_names {core_clk core_rst_n}

@@ -49,7 +49,9 @@ set slice_height 144.18
 set slice_channel 9.936
 set west_column 20.0
 set east_column 28.0
-set spine_height 20.0
+# The spine was planned at 20 um and widened to 30 um after the first global route
+# overflowed 1,503 times there, on M2, M4 and M6.
+set spine_height 30.0
 set macro_halo 2.0
 set signal_layers {M1 M7}
 set clock_layers {M4 M7}
@@ -68,3 +70,7 @@ set grid_top_layer M9
 
 # placement
 set place_density 0.55
+
+# The top repairs at global route only. The repair after routing routes every net again,
+# which doubles the top's routing time.
+set skip_route_repair 1
