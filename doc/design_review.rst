@@ -88,8 +88,12 @@ corrected, and the specification describes the corrected design.
        is vertical.
      - high
      - Weights in the 64-bit lanes, so the eastbound bus narrows at each
-       slice. The spine is widened if the first global route overflows.
-     - Flow run "top global route congestion map" (to be run)
+       slice. The first global route overflowed 1,503 times on M2, M4 and
+       M6 in the middle of the spine, where the AHB-Lite wires ran east
+       from the middle of the north edge. The spine is now 30 um and the
+       AHB-Lite pins stand above its east end, and the global route has no
+       overflow.
+     - Runs top-route-1 (overflow 1,503, then 0) and top-route-2
    * - R8
      - About 190 mW on 0.067 mm2. With one source point per bump the top's
        static drop scales to about 3.6%, over the whole limit.

@@ -804,11 +804,12 @@ comes from a register.
 Floorplan
 =========
 
-The die is about 406 um by 166 um, a ratio of 2.45 to 1, long from west to
-east as its neighbours in the camera pipeline require. These are planned
-figures, and the die is set from the measured areas at RTL freeze. Data enters
-on the west edge and results leave on the east edge. The AHB-Lite port,
-clocks, resets and scan are on the north edge.
+The die is 407.2 um by 175.5 um, a ratio of 2.32 to 1, long from west to
+east as its neighbours in the camera pipeline require. Data enters on the west
+edge and results leave on the east edge. The AHB-Lite port, clocks, resets and
+scan are on the north edge: ``core_clk``, the reset and scan at its middle,
+and the AHB-Lite port above the east end of the spine, where the slave
+stands.
 
 The four slices stand in a row along the south edge, each about 82 um by
 144 um (about 11,800 um2), with 10 um channels between them. The top owns
@@ -820,7 +821,7 @@ Region         Size             Contents
 West column    20 um wide,      West port registers, feature and descriptor
                full height      control, quantizer, sorting network, tag
                                 cache, tap issue
-North spine    20 um high,      Eastbound window and tap broadcast, return bus
+North spine    30 um high,      Eastbound window and tap broadcast, return bus
                between the      from the slices, reset synchronizer, clock
                columns          entry, and at its east end the AHB-Lite slave
                                 and the command crossing
@@ -830,7 +831,7 @@ East column    28 um wide,      Slice sum, modulation, accumulation,
 =============  ===============  ===============================================
 
 The width adds up as 20 + 4 x 82 + 3 x 10 + 28 = 406 um, and the height as
-144 um of slice and 20 um of spine, with 2 um left at the die edges.
+144 um of slice and 30 um of spine, with 2 um left at the die edges.
 
 Slice
 -----
@@ -847,11 +848,11 @@ utilization of the area outside macros and halos at first placement.
 Spine
 -----
 
-All west-east wires of the top run in the spine on M4 and M6, because M7 is
-vertical and nothing may cross a slice from west to east. A spine of 20 um has
-20 um / 48 nm = 416 tracks on M4 and 20 um / 64 nm = 312 tracks on M6, 728 in
-all. Taking three quarters of them as usable after power straps, pin access
-and blockages leaves about 546.
+All west-east wires of the top run in the spine on M2, M4 and M6, because M7
+is vertical and nothing may cross a slice from west to east. The spine was
+planned at 20 um, with 20 um / 48 nm = 416 tracks on M4 and 20 um / 64 nm =
+312 tracks on M6, 728 in all, of which about 546 are usable after power
+straps, pin access and blockages.
 
 The feature lanes narrow eastwards as each slice takes its 64-bit lane, and
 the return bus widens as each slice adds its sums, so the widest cross-section
@@ -874,8 +875,13 @@ This is about 72% of the usable tracks. The AHB-Lite slave and the command
 crossing sit at the east end of the spine because the east column takes 157
 of the configuration bits (scale, shift, zero point and bias) and the west
 column only the 22 bits of the shape. Placed at the west end, the crossing
-would send the 157 bits along the whole spine and fill about 96% of it. The
-spine is widened if the first global route of the top overflows.
+would send the 157 bits along the whole spine and fill about 96% of it.
+
+The first global route of the top overflowed 1,503 times on M2, M4 and M6 in
+the middle of the 20 um spine, where the 70 AHB-Lite wires from pins at the
+middle of the north edge ran east to the slave alongside the buses. The spine
+is therefore 30 um high, and the AHB-Lite pins stand above its east end. The
+global route then had no overflow (run top-route-1).
 
 A broadcast crosses up to about 360 um from the west column to the far pins
 of the fourth slice in one cycle, and a return reaches the east column in two
@@ -931,3 +937,13 @@ instances of each level beyond those that replace banned cells, and leave the
 outlines, pins and macros where they are. The ECO database has its own
 sign-off configuration with the same limits, and the design is done when it
 signs off at both levels on the updated kit.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``da233c4``, whose last change registered the
+scale's Booth digits ahead of the requantizer. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and is
+recorded with that reason in ``runs/``. The testbench, constraints and flow
+are not frozen, and an ECO changes the frozen RTL only through a patch in
+``eco/`` that ``make`` applies to a copy.

@@ -13,3 +13,8 @@ top-place-3,nickeline_dcn,5_place,-56.2,-887.3,-9.4,,,5785.1,41549
 top-place-4,nickeline_dcn,5_place,-540.0,-419235.8,-9.4,,,6052.7,42971
 top-place-5,nickeline_dcn,5_place,-31.5,-170.5,-9.2,,,5736.2,41166
 top-place-6,nickeline_dcn,5_place,-3.6,-9.7,-9.4,,,5720.1,40923
+slice-route-1,dcn_slice,6_final (GDS),-37.6,-610.4,-5.4,0,0,3818.5,28487
+slice-signoff-1,dcn_slice,sign-off (FAIL),-37.6,-610.4,-5.4,0,0,3818.5,28487
+top-route-1,nickeline_dcn,6_2_global_route (20 um spine),,,,1503,,,
+top-route-1b,nickeline_dcn,6_2_global_route (30 um spine),-6.6,-8.0,-28.3,0,,5704.9,41246
+slice-signoff-2,dcn_slice,sign-off (OPEN),-37.6,-610.4,-5.4,0,0,3818.5,28487

@@ -38,3 +38,8 @@ Not judged in this run: the record check, which needs ``runs/signoff.csv``.
 Power at the typical corner was 95.9 mW, of which 79.2 mW is the memories' (their Liberty power
 and the 3 mW and 5 mW that the specification assumes). Placed cells 28,487, utilization 66.2% of
 the core with the macros, wire 217,851 um.
+
+slice-signoff-2 ran the same database again with the testbench change and ``--record``. The
+gate-level runs passed (20 of 20), the rows for checks that now pass were gone, and every
+failure left was one of the rows above: SIGNOFF OPEN apart from the record check, which failed
+only on its own pending row while it wrote ``runs/signoff.csv`` for the first time.

@@ -139,59 +139,59 @@ workload = "test=workload"
 # bumps of 16 um on a 40 um pitch a rail, three feed points on each M9 strap under a bump,
 # written by scripts/bump_sources.py from the top's grid
 sources.VDD = [
-  ["M9", 14.54, 36.755], ["M9", 14.54, 42.755], ["M9", 14.54, 48.755], ["M9", 14.54, 76.755],
-  ["M9", 14.54, 82.755], ["M9", 14.54, 88.755], ["M9", 14.54, 116.755], ["M9", 14.54, 122.755],
-  ["M9", 14.54, 128.755], ["M9", 54.54, 36.755], ["M9", 54.54, 42.755], ["M9", 54.54, 48.755],
-  ["M9", 54.54, 76.755], ["M9", 54.54, 82.755], ["M9", 54.54, 88.755], ["M9", 54.54, 116.755],
-  ["M9", 54.54, 122.755], ["M9", 54.54, 128.755], ["M9", 94.54, 36.755], ["M9", 94.54, 42.755],
-  ["M9", 94.54, 48.755], ["M9", 94.54, 76.755], ["M9", 94.54, 82.755], ["M9", 94.54, 88.755],
-  ["M9", 94.54, 116.755], ["M9", 94.54, 122.755], ["M9", 94.54, 128.755], ["M9", 134.54, 36.755],
-  ["M9", 134.54, 42.755], ["M9", 134.54, 48.755], ["M9", 134.54, 76.755], ["M9", 134.54, 82.755],
-  ["M9", 134.54, 88.755], ["M9", 134.54, 116.755], ["M9", 134.54, 122.755], ["M9", 134.54, 128.755],
-  ["M9", 174.54, 36.755], ["M9", 174.54, 42.755], ["M9", 174.54, 48.755], ["M9", 174.54, 76.755],
-  ["M9", 174.54, 82.755], ["M9", 174.54, 88.755], ["M9", 174.54, 116.755], ["M9", 174.54, 122.755],
-  ["M9", 174.54, 128.755], ["M9", 214.54, 36.755], ["M9", 214.54, 42.755], ["M9", 214.54, 48.755],
-  ["M9", 214.54, 76.755], ["M9", 214.54, 82.755], ["M9", 214.54, 88.755], ["M9", 214.54, 116.755],
-  ["M9", 214.54, 122.755], ["M9", 214.54, 128.755], ["M9", 254.54, 36.755], ["M9", 254.54, 42.755],
-  ["M9", 254.54, 48.755], ["M9", 254.54, 76.755], ["M9", 254.54, 82.755], ["M9", 254.54, 88.755],
-  ["M9", 254.54, 116.755], ["M9", 254.54, 122.755], ["M9", 254.54, 128.755], ["M9", 294.54, 36.755],
-  ["M9", 294.54, 42.755], ["M9", 294.54, 48.755], ["M9", 294.54, 76.755], ["M9", 294.54, 82.755],
-  ["M9", 294.54, 88.755], ["M9", 294.54, 116.755], ["M9", 294.54, 122.755], ["M9", 294.54, 128.755],
-  ["M9", 334.54, 36.755], ["M9", 334.54, 42.755], ["M9", 334.54, 48.755], ["M9", 334.54, 76.755],
-  ["M9", 334.54, 82.755], ["M9", 334.54, 88.755], ["M9", 334.54, 116.755], ["M9", 334.54, 122.755],
-  ["M9", 334.54, 128.755], ["M9", 374.54, 36.755], ["M9", 374.54, 42.755], ["M9", 374.54, 48.755],
-  ["M9", 374.54, 76.755], ["M9", 374.54, 82.755], ["M9", 374.54, 88.755], ["M9", 374.54, 116.755],
-  ["M9", 374.54, 122.755], ["M9", 374.54, 128.755],
+  ["M9", 14.54, 41.75], ["M9", 14.54, 47.75], ["M9", 14.54, 53.75], ["M9", 14.54, 81.75],
+  ["M9", 14.54, 87.75], ["M9", 14.54, 93.75], ["M9", 14.54, 121.75], ["M9", 14.54, 127.75],
+  ["M9", 14.54, 133.75], ["M9", 54.54, 41.75], ["M9", 54.54, 47.75], ["M9", 54.54, 53.75],
+  ["M9", 54.54, 81.75], ["M9", 54.54, 87.75], ["M9", 54.54, 93.75], ["M9", 54.54, 121.75],
+  ["M9", 54.54, 127.75], ["M9", 54.54, 133.75], ["M9", 94.54, 41.75], ["M9", 94.54, 47.75],
+  ["M9", 94.54, 53.75], ["M9", 94.54, 81.75], ["M9", 94.54, 87.75], ["M9", 94.54, 93.75],
+  ["M9", 94.54, 121.75], ["M9", 94.54, 127.75], ["M9", 94.54, 133.75], ["M9", 134.54, 41.75],
+  ["M9", 134.54, 47.75], ["M9", 134.54, 53.75], ["M9", 134.54, 81.75], ["M9", 134.54, 87.75],
+  ["M9", 134.54, 93.75], ["M9", 134.54, 121.75], ["M9", 134.54, 127.75], ["M9", 134.54, 133.75],
+  ["M9", 174.54, 41.75], ["M9", 174.54, 47.75], ["M9", 174.54, 53.75], ["M9", 174.54, 81.75],
+  ["M9", 174.54, 87.75], ["M9", 174.54, 93.75], ["M9", 174.54, 121.75], ["M9", 174.54, 127.75],
+  ["M9", 174.54, 133.75], ["M9", 214.54, 41.75], ["M9", 214.54, 47.75], ["M9", 214.54, 53.75],
+  ["M9", 214.54, 81.75], ["M9", 214.54, 87.75], ["M9", 214.54, 93.75], ["M9", 214.54, 121.75],
+  ["M9", 214.54, 127.75], ["M9", 214.54, 133.75], ["M9", 254.54, 41.75], ["M9", 254.54, 47.75],
+  ["M9", 254.54, 53.75], ["M9", 254.54, 81.75], ["M9", 254.54, 87.75], ["M9", 254.54, 93.75],
+  ["M9", 254.54, 121.75], ["M9", 254.54, 127.75], ["M9", 254.54, 133.75], ["M9", 294.54, 41.75],
+  ["M9", 294.54, 47.75], ["M9", 294.54, 53.75], ["M9", 294.54, 81.75], ["M9", 294.54, 87.75],
+  ["M9", 294.54, 93.75], ["M9", 294.54, 121.75], ["M9", 294.54, 127.75], ["M9", 294.54, 133.75],
+  ["M9", 334.54, 41.75], ["M9", 334.54, 47.75], ["M9", 334.54, 53.75], ["M9", 334.54, 81.75],
+  ["M9", 334.54, 87.75], ["M9", 334.54, 93.75], ["M9", 334.54, 121.75], ["M9", 334.54, 127.75],
+  ["M9", 334.54, 133.75], ["M9", 374.54, 41.75], ["M9", 374.54, 47.75], ["M9", 374.54, 53.75],
+  ["M9", 374.54, 81.75], ["M9", 374.54, 87.75], ["M9", 374.54, 93.75], ["M9", 374.54, 121.75],
+  ["M9", 374.54, 127.75], ["M9", 374.54, 133.75],
 ]
 sources.VSS = [
-  ["M9", 24.54, 16.755], ["M9", 24.54, 22.755], ["M9", 24.54, 28.755], ["M9", 24.54, 56.755],
-  ["M9", 24.54, 62.755], ["M9", 24.54, 68.755], ["M9", 24.54, 96.755], ["M9", 24.54, 102.755],
-  ["M9", 24.54, 108.755], ["M9", 24.54, 136.755], ["M9", 24.54, 142.755], ["M9", 24.54, 148.755],
-  ["M9", 64.54, 16.755], ["M9", 64.54, 22.755], ["M9", 64.54, 28.755], ["M9", 64.54, 56.755],
-  ["M9", 64.54, 62.755], ["M9", 64.54, 68.755], ["M9", 64.54, 96.755], ["M9", 64.54, 102.755],
-  ["M9", 64.54, 108.755], ["M9", 64.54, 136.755], ["M9", 64.54, 142.755], ["M9", 64.54, 148.755],
-  ["M9", 104.54, 16.755], ["M9", 104.54, 22.755], ["M9", 104.54, 28.755], ["M9", 104.54, 56.755],
-  ["M9", 104.54, 62.755], ["M9", 104.54, 68.755], ["M9", 104.54, 96.755], ["M9", 104.54, 102.755],
-  ["M9", 104.54, 108.755], ["M9", 104.54, 136.755], ["M9", 104.54, 142.755], ["M9", 104.54, 148.755],
-  ["M9", 144.54, 16.755], ["M9", 144.54, 22.755], ["M9", 144.54, 28.755], ["M9", 144.54, 56.755],
-  ["M9", 144.54, 62.755], ["M9", 144.54, 68.755], ["M9", 144.54, 96.755], ["M9", 144.54, 102.755],
-  ["M9", 144.54, 108.755], ["M9", 144.54, 136.755], ["M9", 144.54, 142.755], ["M9", 144.54, 148.755],
-  ["M9", 184.54, 16.755], ["M9", 184.54, 22.755], ["M9", 184.54, 28.755], ["M9", 184.54, 56.755],
-  ["M9", 184.54, 62.755], ["M9", 184.54, 68.755], ["M9", 184.54, 96.755], ["M9", 184.54, 102.755],
-  ["M9", 184.54, 108.755], ["M9", 184.54, 136.755], ["M9", 184.54, 142.755], ["M9", 184.54, 148.755],
-  ["M9", 224.54, 16.755], ["M9", 224.54, 22.755], ["M9", 224.54, 28.755], ["M9", 224.54, 56.755],
-  ["M9", 224.54, 62.755], ["M9", 224.54, 68.755], ["M9", 224.54, 96.755], ["M9", 224.54, 102.755],
-  ["M9", 224.54, 108.755], ["M9", 224.54, 136.755], ["M9", 224.54, 142.755], ["M9", 224.54, 148.755],
-  ["M9", 264.54, 16.755], ["M9", 264.54, 22.755], ["M9", 264.54, 28.755], ["M9", 264.54, 56.755],
-  ["M9", 264.54, 62.755], ["M9", 264.54, 68.755], ["M9", 264.54, 96.755], ["M9", 264.54, 102.755],
-  ["M9", 264.54, 108.755], ["M9", 264.54, 136.755], ["M9", 264.54, 142.755], ["M9", 264.54, 148.755],
-  ["M9", 304.54, 16.755], ["M9", 304.54, 22.755], ["M9", 304.54, 28.755], ["M9", 304.54, 56.755],
-  ["M9", 304.54, 62.755], ["M9", 304.54, 68.755], ["M9", 304.54, 96.755], ["M9", 304.54, 102.755],
-  ["M9", 304.54, 108.755], ["M9", 304.54, 136.755], ["M9", 304.54, 142.755], ["M9", 304.54, 148.755],
-  ["M9", 344.54, 16.755], ["M9", 344.54, 22.755], ["M9", 344.54, 28.755], ["M9", 344.54, 56.755],
-  ["M9", 344.54, 62.755], ["M9", 344.54, 68.755], ["M9", 344.54, 96.755], ["M9", 344.54, 102.755],
-  ["M9", 344.54, 108.755], ["M9", 344.54, 136.755], ["M9", 344.54, 142.755], ["M9", 344.54, 148.755],
-  ["M9", 384.54, 16.755], ["M9", 384.54, 22.755], ["M9", 384.54, 28.755], ["M9", 384.54, 56.755],
-  ["M9", 384.54, 62.755], ["M9", 384.54, 68.755], ["M9", 384.54, 96.755], ["M9", 384.54, 102.755],
-  ["M9", 384.54, 108.755], ["M9", 384.54, 136.755], ["M9", 384.54, 142.755], ["M9", 384.54, 148.755],
+  ["M9", 24.54, 21.75], ["M9", 24.54, 27.75], ["M9", 24.54, 33.75], ["M9", 24.54, 61.75],
+  ["M9", 24.54, 67.75], ["M9", 24.54, 73.75], ["M9", 24.54, 101.75], ["M9", 24.54, 107.75],
+  ["M9", 24.54, 113.75], ["M9", 24.54, 141.75], ["M9", 24.54, 147.75], ["M9", 24.54, 153.75],
+  ["M9", 64.54, 21.75], ["M9", 64.54, 27.75], ["M9", 64.54, 33.75], ["M9", 64.54, 61.75],
+  ["M9", 64.54, 67.75], ["M9", 64.54, 73.75], ["M9", 64.54, 101.75], ["M9", 64.54, 107.75],
+  ["M9", 64.54, 113.75], ["M9", 64.54, 141.75], ["M9", 64.54, 147.75], ["M9", 64.54, 153.75],
+  ["M9", 104.54, 21.75], ["M9", 104.54, 27.75], ["M9", 104.54, 33.75], ["M9", 104.54, 61.75],
+  ["M9", 104.54, 67.75], ["M9", 104.54, 73.75], ["M9", 104.54, 101.75], ["M9", 104.54, 107.75],
+  ["M9", 104.54, 113.75], ["M9", 104.54, 141.75], ["M9", 104.54, 147.75], ["M9", 104.54, 153.75],
+  ["M9", 144.54, 21.75], ["M9", 144.54, 27.75], ["M9", 144.54, 33.75], ["M9", 144.54, 61.75],
+  ["M9", 144.54, 67.75], ["M9", 144.54, 73.75], ["M9", 144.54, 101.75], ["M9", 144.54, 107.75],
+  ["M9", 144.54, 113.75], ["M9", 144.54, 141.75], ["M9", 144.54, 147.75], ["M9", 144.54, 153.75],
+  ["M9", 184.54, 21.75], ["M9", 184.54, 27.75], ["M9", 184.54, 33.75], ["M9", 184.54, 61.75],
+  ["M9", 184.54, 67.75], ["M9", 184.54, 73.75], ["M9", 184.54, 101.75], ["M9", 184.54, 107.75],
+  ["M9", 184.54, 113.75], ["M9", 184.54, 141.75], ["M9", 184.54, 147.75], ["M9", 184.54, 153.75],
+  ["M9", 224.54, 21.75], ["M9", 224.54, 27.75], ["M9", 224.54, 33.75], ["M9", 224.54, 61.75],
+  ["M9", 224.54, 67.75], ["M9", 224.54, 73.75], ["M9", 224.54, 101.75], ["M9", 224.54, 107.75],
+  ["M9", 224.54, 113.75], ["M9", 224.54, 141.75], ["M9", 224.54, 147.75], ["M9", 224.54, 153.75],
+  ["M9", 264.54, 21.75], ["M9", 264.54, 27.75], ["M9", 264.54, 33.75], ["M9", 264.54, 61.75],
+  ["M9", 264.54, 67.75], ["M9", 264.54, 73.75], ["M9", 264.54, 101.75], ["M9", 264.54, 107.75],
+  ["M9", 264.54, 113.75], ["M9", 264.54, 141.75], ["M9", 264.54, 147.75], ["M9", 264.54, 153.75],
+  ["M9", 304.54, 21.75], ["M9", 304.54, 27.75], ["M9", 304.54, 33.75], ["M9", 304.54, 61.75],
+  ["M9", 304.54, 67.75], ["M9", 304.54, 73.75], ["M9", 304.54, 101.75], ["M9", 304.54, 107.75],
+  ["M9", 304.54, 113.75], ["M9", 304.54, 141.75], ["M9", 304.54, 147.75], ["M9", 304.54, 153.75],
+  ["M9", 344.54, 21.75], ["M9", 344.54, 27.75], ["M9", 344.54, 33.75], ["M9", 344.54, 61.75],
+  ["M9", 344.54, 67.75], ["M9", 344.54, 73.75], ["M9", 344.54, 101.75], ["M9", 344.54, 107.75],
+  ["M9", 344.54, 113.75], ["M9", 344.54, 141.75], ["M9", 344.54, 147.75], ["M9", 344.54, 153.75],
+  ["M9", 384.54, 21.75], ["M9", 384.54, 27.75], ["M9", 384.54, 33.75], ["M9", 384.54, 61.75],
+  ["M9", 384.54, 67.75], ["M9", 384.54, 73.75], ["M9", 384.54, 101.75], ["M9", 384.54, 107.75],
+  ["M9", 384.54, 113.75], ["M9", 384.54, 141.75], ["M9", 384.54, 147.75], ["M9", 384.54, 153.75],
 ]
