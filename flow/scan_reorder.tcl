@@ -49,14 +49,15 @@ foreach chain $scan_chains {
   }
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
 
-  # the output port, or the first of the buffers in front of it
-  set exit [$block findBTerm $output]
-  while {[$exit getNet] ne $net} {
-    set driver [[$exit getNet] getFirstOutput]
+  # the output port must hang on the last flop, directly or through buffers
+  set port [$block findBTerm $output]
+  set behind [$port getNet]
+  while {$behind ne $net} {
+    set driver [$behind getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "$output is not driven by the last flop of its chain"
     }
-    set exit [[$driver getInst] findITerm A]
+    set behind [[[$driver getInst] findITerm A] getNet]
   }
 
   # leaf groups, latest first
@@ -102,28 +103,38 @@ foreach chain $scan_chains {
     $si connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  $exit disconnect
-  if {$exit eq [$block findBTerm $output]} {
-    # a port on a flop that also drives logic gets a buffer of its own
-    set index [lsearch -exact $scan_chains $chain]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] scan_out_buffer_$index]
-    set output_net [odb::dbNet_create $block scan_out_net_$index]
-    lassign [centre_of_port $output] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output_net
-    $exit connect $output_net
-  } else {
-    $exit connect $net
+
+  # The port takes a buffer of its own on the new last flop. A buffer that stood in front of
+  # it may drive logic as well, so it stays where it is, and goes below only if nothing else loads it.
+  set old_net [$port getNet]
+  $port disconnect
+  set index [lsearch -exact $scan_chains $chain]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] scan_out_buffer_$index]
+  set output_net [odb::dbNet_create $block scan_out_net_$index]
+  lassign [centre_of_port $output] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  $port connect $output_net
+  set old_buffers {}
+  while {$old_net ne $net} {
+    set driver [$old_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set old_buffers [linsert $old_buffers 0 [$driver getInst]]
+    set old_net [[[$driver getInst] findITerm A] getNet]
   }
+  lappend link_buffers {*}$old_buffers
   puts $report "$input $output $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report
 
 # buffers that only served the old links
 set removed 0
+set seen {}
 foreach buffer [lreverse $link_buffers] {
+  if {[dict exists $seen $buffer]} continue
+  dict set seen $buffer 1
   set out [[$buffer findITerm Y] getNet]
   set loads [llength [lsearch -all -inline -not [lmap iterm [$out getITerms] { $iterm isInputSignal }] 0]]
   if {$loads == 0 && [llength [$out getBTerms]] == 0} {
