@@ -99,8 +99,13 @@ corrected, and the specification describes the corrected design.
        static drop scales to about 3.6%, over the whole limit.
      - medium
      - Limit split as 2.5% for the top and 0.5% for each slice, with feed
-       points over each pad's footprint on the M9 straps.
-     - Flow run "signoff ir at both levels" (to be run)
+       points over each pad's footprint on the M9 straps. The first
+       sign-off runs miss at both levels: the slice drops 1.05% on its M1
+       and M2 rails between M5 straps 5.4 um apart (the flow now places
+       them 2.7 um apart, not yet run to sign-off), and the top 8.55% on
+       VDD, worst at the partial-sum memories in the east column, which
+       lie beyond the last column of bumps. Open.
+     - Runs slice-signoff-1 and top-signoff-2
    * - R9
      - Clamping the bilinear neighbour to the last row puts two of the four
        reads (row 7 twice) in one bank, so the 2x2 read is not one access.

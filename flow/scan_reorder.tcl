@@ -106,8 +106,10 @@ foreach chain $scan_chains {
 
   # The port takes a buffer of its own on the new last flop. A buffer that stood in front of
   # it may drive logic as well, so it stays where it is, and goes below only if nothing else loads it.
+  # The port's old net keeps the port's name, which the netlist would then give two drivers.
   set old_net [$port getNet]
   $port disconnect
+  $old_net rename scan_chain_end_[lsearch -exact $scan_chains $chain]
   set index [lsearch -exact $scan_chains $chain]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] scan_out_buffer_$index]
   set output_net [odb::dbNet_create $block scan_out_net_$index]

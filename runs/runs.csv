@@ -18,3 +18,5 @@ slice-signoff-1,dcn_slice,sign-off (FAIL),-37.6,-610.4,-5.4,0,0,3818.5,28487
 top-route-1,nickeline_dcn,6_2_global_route (20 um spine),,,,1503,,,
 top-route-1b,nickeline_dcn,6_2_global_route (30 um spine),-6.6,-8.0,-28.3,0,,5704.9,41246
 slice-signoff-2,dcn_slice,sign-off (OPEN),-37.6,-610.4,-5.4,0,0,3818.5,28487
+top-route-2,nickeline_dcn,6_final (GDS),-12.8,-21.8,-45.9,0,0,5744.6,41619
+top-signoff-2,nickeline_dcn,sign-off (FAIL),-12.8,-21.8,-45.9,0,0,5744.6,41619

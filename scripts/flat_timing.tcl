@@ -49,7 +49,7 @@ foreach spef [list $::env(TOP_SPEF) $::env(SLICE_SPEF)] {
   set handle [open $spef]
   set header [read $handle 2000]
   close $handle
-  if {![regexp -line {^\*DIVIDER\s+/\s*$} $header]} { error "$spef does not divide its names by /" }
+  if {![regexp -line {^\*DIVIDER\s+[/|]\s*$} $header]} { error "$spef states no hierarchy divider that sta reads" }
 }
 # A parasitic net that misses its netlist only warns, and is taken as a fault here.
 sta::redirect_string_begin
@@ -74,6 +74,9 @@ foreach line $annotation {
   if {$name eq "" || [string match Found* $name]} continue
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} { error "unparsed line in $out_dir/annotation.rpt: $line" }
+  # the tree's dummy loads drive no pin
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
   if {[llength [get_fanout -from $pin -flat -endpoints_only]]} { lappend unannotated $name }
 }
 if {[llength $unannotated]} { error "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]" }
