@@ -54,7 +54,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-On a clean checkout with an empty home folder, `make ci` ran its ten steps in 13 min 57 s (10 passed, 0 failed), with eight cores.
+On a clean checkout with an empty home folder, `make ci` ran its ten steps in 14 min 47 s (10 passed, 0 failed), with eight cores.
 
 | Target | What it does |
 |---|---|
