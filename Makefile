@@ -35,7 +35,7 @@ scan-$(2): floorplan-$(2)
 	  build/$(1)/2_floorplan.odb build/$(1)/1_synth.v -- $(RUN_OPENROAD) flow/scan_swap.tcl
 
 pdn-$(2): scan-$(2)
-	LEVEL=$(1) $(STAGE) build/$(1)/4_pdn.odb flow/pdn.tcl $$($(1)_FILES) \
+	LEVEL=$(1) $(STAGE) build/$(1)/4_pdn.odb flow/pdn.tcl $$(wildcard flow/$(1)/grid.tcl) $$($(1)_FILES) \
 	  build/$(1)/3_scan.odb -- $(RUN_OPENROAD) flow/pdn.tcl
 
 global-place-$(2): pdn-$(2)
@@ -47,7 +47,7 @@ place-$(2): global-place-$(2)
 	  $$($(1)_SDC) build/$(1)/5_1_global_place.odb -- $(RUN_OPENROAD) flow/place.tcl
 
 cts-$(2): place-$(2)
-	LEVEL=$(1) $(STAGE) build/$(1)/6_1_cts.odb flow/cts.tcl flow/scan_reorder.tcl flow/block_clock.tcl flow/$(1)/clock.tcl $$($(1)_FILES) \
+	LEVEL=$(1) $(STAGE) build/$(1)/6_1_cts.odb flow/cts.tcl flow/scan_reorder.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/trunk*.tcl) $$($(1)_FILES) \
 	  $$($(1)_SDC) build/$(1)/5_place.odb -- $(RUN_OPENROAD) flow/cts.tcl
 
 global-route-$(2): cts-$(2)

@@ -50,14 +50,11 @@ set_output_delay {*}$fabric_outside -max 1100 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # core reset
-# core_rst_n asserts at any time and is sampled as data by the reset synchronizer on core_clk
-# and by the joint-reset synchronizer on hclk. Its arrival is bounded to one core cycle so
-# both synchronizers see a release within a cycle of each other, and it has no hold check.
-# The input delay of 0 only starts the bounded path at the port.
-set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
+# With test_mode set, core_rst_n passes the synchronizers through their bypass, and the tester
+# drives it in step with the shift clock like a scan input. It is timed as a synchronous
+# input on core_clk with the scan inputs' budget.
+set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 
 # crossings between core_clk and hclk
 # Configuration crosses as held data qualified by a synchronized toggle, and status returns

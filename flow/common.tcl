@@ -1,8 +1,7 @@
 set level $::env(LEVEL)
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 source flow/platform.tcl
 source flow/$level/setup.tcl
-set_thread_count 8
 
 proc read_libraries {corner} {
   global memory_libs block_views platform_dir

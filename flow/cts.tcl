@@ -30,9 +30,14 @@ if {[info exists block_views]} {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+set trunk [file exists flow/$level/trunk.tcl]
+if {$trunk} {
+  source flow/$level/trunk.tcl
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+}
 
-# memories join the nearest leaf net
+# memories beside the nearest leaf
 # A leaf net is one that a tree buffer drives into register clock pins, and whose buffers
 # lead back to the clock port through no clock gate, because the memories run ungated.
 proc ungated_tree_net {net port_net} {
@@ -60,6 +65,7 @@ foreach net [$block getNets] {
     }
   }
 }
+set micron [$block getDbUnitsPerMicron]
 foreach iterm $memory_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
@@ -72,8 +78,16 @@ foreach iterm $memory_clock_pins {
       set nearest $driver
     }
   }
-  $iterm connect [$nearest getNet]
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$nearest getNet] getName], [expr {$best / 1000.0}] um from its buffer"
+  # A memory clock pin loads 25 fF, as much as the leaf's twelve registers together, so each
+  # gets a buffer of its own beside the macro, driven from the net that drives the leaf.
+  set parent [[[$nearest getInst] findITerm A] getNet]
+  $iterm connect $parent
+  set box [[$iterm getInst] getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {double($x) / $micron + $side}] [expr {double($y) / $micron}]] -buffer_name clkbuf_memory
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [[$nearest getInst] getName], [expr {$best / 1000.0}] um from it"
 }
 
 # constraints against the built tree
@@ -81,7 +95,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[llength $block_clock_pins]} { source flow/block_clock.tcl }
+if {$trunk} {
+  source flow/$level/trunk_balance.tcl
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build_dir/6_1_cts_latency.rpt
 source flow/scan_reorder.tcl

@@ -19,13 +19,21 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/6_2_co
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 6 -max_buffer_percent 20
-global_connect
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion_repair.rpt
+# Two rounds, because the nets that the first round touches are routed again at its end, and
+# in the slice that cost the weight broadcast 105 ps after the repair had met timing.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 20
+  global_connect
+  detailed_placement -max_displacement {1000 400}
+  global_route -end_incremental -congestion_report_file $build_dir/6_2_congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  puts "repair round $round"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # filler
 # Fill goes in ahead of detailed routing, so the router sees every row's final content. Each

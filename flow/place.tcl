@@ -4,8 +4,12 @@ open_stage 5_1_global_place
 read_constraints
 set_dont_use $dont_use_cells
 
-# scan enable tree
+# port buffers and test control trees
+# Each input that switches meets a buffer at its pin. buffer_ports leaves out the inputs
+# that the constraints hold by case analysis, so scan_en and test_mode get fanout trees.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 build_fanout_tree scan_en 16 BUFx6f_ASAP7_75t_R
+build_fanout_tree test_mode 16 BUFx6f_ASAP7_75t_R
 global_connect
 
 # electrical repair, then legal rows

@@ -2,12 +2,6 @@ source flow/common.tcl
 
 open_stage_corners 6_3_route
 
-# a level that repairs at global route only keeps its routing as it is
-if {[info exists skip_route_repair] && $skip_route_repair} {
-  save_stage 6_4_repair
-  exit
-}
-
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -26,6 +20,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
+# a clean routing is kept as it is, since the repair routes every net again
+set electrical [sta::max_slew_violation_count]
+incr electrical [sta::max_capacitance_violation_count]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
+  puts "no violation after routing, routing kept"
+  save_stage 6_4_repair
+  exit
+}
+
 # cells as routed
 set before {}
 foreach inst [$block getInsts] {
@@ -37,7 +40,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 global_connect
 detailed_placement -max_displacement {1000 400}
 

@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_64x256 = 5.0
+
+# outline at RTL freeze: 82.08 um x 144.18 um, 52% utilization at first placement
+[[goal]]
+figure = "die_area_um2"
+max = 11835

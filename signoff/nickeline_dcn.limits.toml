@@ -63,3 +63,8 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_taps_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: 407.214 um x 175.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 71467

@@ -84,6 +84,13 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# In shift mode the reset passes the synchronizers' bypass and the tester drives it with the
+# scan inputs.
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # scan flops and chains come in at layout, so functional mode alone is compared
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

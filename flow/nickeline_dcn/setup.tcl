@@ -66,11 +66,6 @@ set scan_chains {
 
 # power grid
 set grid_pin_layer M9
-set grid_top_layer M9
 
 # placement
 set place_density 0.55
-
-# The top repairs at global route only. The repair after routing routes every net again,
-# which doubles the top's routing time.
-set skip_route_repair 1
