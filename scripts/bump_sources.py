@@ -10,32 +10,40 @@ except ImportError:
     odb = None
 
 PAD_UM = 16.0
-PITCH_UM = 40.0
+ROW_PITCH_UM = 20.0
+GAP_UM = 4.0
 LAYER = "M9"
 RAILS = ("VDD", "VSS")
+BLOCK = "dcn_slice"
 
-# three feed points on each strap that crosses a pad, spread over the pad's footprint
+# feed points on each strap under a pad, on a 3 x 3 grid over their overlap
 SPREAD_UM = 6.0
 
 
-def pads(die, rail, boxes):
-    # Each rail has its bumps on a 40 um lattice, centred on its own straps across them, and the
-    # VSS rows sit half a pitch above the VDD rows.
-    left, bottom, right, top = die
+def columns(die, slices):
+    # Columns stand over the slice centre lines and halfway between them, at the same pitch
+    # to the west. The last column stands against the east edge, over the partial-sum
+    # memories, and takes the place of any regular column too close to it.
+    left, right = die[0], die[2]
     half = PAD_UM / 2
-    across_x = sum(b[3] - b[1] > b[2] - b[0] for b in boxes) * 2 >= len(boxes)
-    centres = sorted({round((b[0] + b[2]) / 2 if across_x else (b[1] + b[3]) / 2, 3) for b in boxes})
-    low, high = (left, right) if across_x else (bottom, top)
-    centres = [c for c in centres if c - half >= low and c + half <= high]
-    if not centres:
-        return []
-    lanes = [c for c in centres if abs((c - centres[0]) / PITCH_UM - round((c - centres[0]) / PITCH_UM)) * PITCH_UM < 0.5]
-    start, end = (bottom, top) if across_x else (left, right)
-    middle = (start + end) / 2 + (PITCH_UM / 2 if rail == "VSS" else 0.0)
-    reach = int((end - start) / PITCH_UM) + 1
-    rows = [middle + k * PITCH_UM for k in range(-reach, reach + 1)]
-    rows = [r for r in rows if r - half >= start and r + half <= end]
-    return [(lane, row) if across_x else (row, lane) for lane in lanes for row in rows]
+    pitch = (slices[1] - slices[0]) / 2
+    start = slices[0] - pitch * int((slices[0] - left - half) // pitch)
+    regular = [start + k * pitch for k in range(int((right - start) // pitch) + 1)]
+    east = right - half
+    return [x for x in regular if x + half <= right and x < east - PAD_UM - GAP_UM] + [east]
+
+
+def rows(die):
+    # The rails alternate every 20 um up each column, VSS first against the south edge, so
+    # each rail has a bump every 40 um.
+    bottom, top = die[1], die[3]
+    half = PAD_UM / 2
+    count = int((top - bottom - PAD_UM) // ROW_PITCH_UM) + 1
+    return [(RAILS[(k + 1) % 2], bottom + half + k * ROW_PITCH_UM) for k in range(count)]
+
+
+def pads(die, rail, slices):
+    return [(x, y) for x in columns(die, slices) for name, y in rows(die) if name == rail]
 
 
 def straps(block, rail, units, layer_name):
@@ -51,23 +59,24 @@ def straps(block, rail, units, layer_name):
     return boxes
 
 
+def spread(low, high):
+    middle = (low + high) / 2
+    if high - low < 2 * SPREAD_UM:
+        return [middle]
+    return [middle - SPREAD_UM, middle, middle + SPREAD_UM]
+
+
 def feed_points(centre, boxes):
     x, y = centre
     half = PAD_UM / 2
     points = []
     for left, bottom, right, top in boxes:
-        if right <= x - half or left >= x + half or top <= y - half or bottom >= y + half:
+        low_x, high_x = max(left, x - half), min(right, x + half)
+        low_y, high_y = max(bottom, y - half), min(top, y + half)
+        if low_x >= high_x or low_y >= high_y:
             continue
-        along_x = (right - left) > (top - bottom)
-        for offset in (-SPREAD_UM, 0.0, SPREAD_UM):
-            if along_x:
-                px = min(max(x + offset, left), right)
-                py = (bottom + top) / 2
-            else:
-                px = (left + right) / 2
-                py = min(max(y + offset, bottom), top)
-            points.append((round(px, 3), round(py, 3)))
-    return points
+        points += [(round(px, 3), round(py, 3)) for px in spread(low_x, high_x) for py in spread(low_y, high_y)]
+    return sorted(set(points))
 
 
 def main():
@@ -89,26 +98,35 @@ def main():
     area = block.getDieArea()
     die = tuple(v / units for v in (area.xMin(), area.yMin(), area.xMax(), area.yMax()))
 
+    slices = sorted((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / units
+                    for inst in block.getInsts() if inst.getMaster().getName() == BLOCK)
+    if len(slices) < 2:
+        print(f"the database has {len(slices)} instances of {BLOCK}, the columns need two or more", file=sys.stderr)
+        return 2
+
     lines, faults = [], []
     for rail in RAILS:
         boxes = straps(block, rail, units, args.layer)
         if not boxes:
             faults.append(f"{rail} has no straps on {args.layer}")
             continue
-        centres = pads(die, rail, boxes)
+        centres = pads(die, rail, slices)
         points = []
         for centre in centres:
             under = feed_points(centre, boxes)
             if not under:
                 faults.append(f"the {rail} bump at {centre[0]:.1f}, {centre[1]:.1f} um covers no {rail} strap")
             points += under
-        rows = ",\n  ".join(", ".join(f'["{args.layer}", {x:g}, {y:g}]' for x, y in points[i:i + 4]) for i in range(0, len(points), 4))
-        lines.append(f"sources.{rail} = [\n  {rows},\n]")
+        text = ",\n  ".join(", ".join(f'["{args.layer}", {x:g}, {y:g}]' for x, y in points[i:i + 4]) for i in range(0, len(points), 4))
+        lines.append(f"sources.{rail} = [\n  {text},\n]")
         print(f"# {rail}: {len(centres)} bumps, {len(points)} feed points", file=sys.stderr)
     if faults:
         for fault in faults:
             print(fault, file=sys.stderr)
         return 1
+    print(f"# generated by scripts/bump_sources.py from the grid of {os.path.basename(args.database)}: 16 um bumps,")
+    print("# VSS and VDD alternating every 20 um in columns over the slice centre lines, halfway")
+    print("# between them and at the east edge, feed points on each M9 strap under a bump")
     print("\n".join(lines))
     return 0
 

@@ -1,7 +1,7 @@
 # register branches delayed to the slices
 # A slice's registers are clocked at its pin's arrival plus the insertion delay that its
-# slow view states. Each quarter's register branch gets buffers behind its branch buffer
-# until the mean arrival of its registers comes within half a buffer of that time.
+# slow view states. Each register branch gets buffers behind its branch buffer until the
+# mean arrival of its registers comes within half a buffer of that time.
 proc view_insertion {lib} {
   set handle [open $lib]
   set text [read $handle]
@@ -59,15 +59,22 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# One target for every branch: the mean over the slices of pin arrival plus insertion delay.
 set slice_view [string map {@corner slow} [lindex $block_views 2]]
 set slice_insertion [view_insertion $slice_view]
+set total 0.0
+for {set index 0} {$index < 4} {incr index} {
+  set pin [get_pins u_slice$index/core_clk]
+  set total [expr {$total + [get_property $pin arrival_max_rise] + $slice_insertion}]
+  puts [format "u_slice%d: pin %.1f ps, registers %.1f ps" $index [get_property $pin arrival_max_rise] \
+    [expr {[get_property $pin arrival_max_rise] + $slice_insertion}]]
+}
+set target [expr {$total / 4}]
+
 set delay_cell BUFx4_ASAP7_75t_L
 set delay_step 22.0
-
-for {set index 0} {$index < 4} {incr index} {
-  set branch [$block findInst [get_name [get_cells clk_branch_$index*]]]
-  set slice_pin [get_pins u_slice$index/core_clk]
-  set target [expr {[get_property $slice_pin arrival_max_rise] + $slice_insertion}]
+foreach branch_net $branches {
+  set branch [[$branch_net getFirstOutput] getInst]
   lassign [$branch getLocation] bx by
   for {set added 0} {$added < 20} {incr added} {
     set net [[$branch findITerm Y] getNet]
@@ -76,9 +83,9 @@ for {set index 0} {$index < 4} {incr index} {
     if {$target - $mean < $delay_step / 2} break
     insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
       -location [list [expr {double($bx) / $micron}] [expr {double($by) / $micron - 1.0 - $added * 0.27}]] \
-      -buffer_name clk_delay_$index -net_name clk_delay_$index
+      -buffer_name [$branch getName]_delay -net_name [$branch getName]_delay
     estimate_parasitics -placement
   }
-  puts [format "quarter %d: slice pin %.1f ps, slice registers %.1f ps, %d registers at %.1f ps, %d delay buffers" \
-    $index [get_property $slice_pin arrival_max_rise] $target [llength $sinks] $mean $added]
+  puts [format "%s: %d registers at %.1f ps for %.1f ps, %d delay buffers" [$branch getName] \
+    [llength $sinks] $mean $target $added]
 }
