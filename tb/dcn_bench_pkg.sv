@@ -267,7 +267,7 @@ package dcn_bench_pkg;
     return stim;
   endfunction
 
-  // reuse-tag cache statistics, gathered while results are computed
+  // reuse-tag cache statistics, gathered while the tap issue is computed
 
   longint cache_lookups = 0;
   longint cache_hits = 0;
@@ -290,6 +290,11 @@ package dcn_bench_pkg;
     logic [31:0] result [];
     longint totals [];
     longint pixel_edge [];
+
+    // nine entries a pixel: the tag of each tap, then the tags in issue order and their misses
+    int tap_tag [];
+    int issue_tag [];
+    bit issue_miss [];
 
     bit load_issued;
     bit started;
@@ -315,6 +320,9 @@ package dcn_bench_pkg;
       window = new[rows * passes * width * 8];
       desc = new[rows * passes * width];
       pixel_edge = new[rows * passes * width];
+      tap_tag = new[9 * rows * passes * width];
+      issue_tag = new[9 * rows * passes * width];
+      issue_miss = new[9 * rows * passes * width];
       result = new[rows * width];
       for (int k = 0; k < SLICES; k++) begin
         for (int a = 0; a < 64; a++) begin
@@ -416,8 +424,9 @@ package dcn_bench_pkg;
       end
     endfunction
 
-    // cache model with sorted issue, first match, fifo allocation and a clear per pass
-    function void cache_statistics(int pass_index);
+    // tap issue of every pixel: sorted order, a lookup by the first tap of each reuse group that
+    // finds the oldest valid match, fifo allocation and a clear per pass
+    function void issue_taps(int pass_index);
       int entry_tag [16];
       bit entry_valid [16];
       int pointer;
@@ -428,6 +437,7 @@ package dcn_bench_pkg;
       end
       pointer = 0;
       for (int x = 0; x < width; x++) begin
+        int pixel;
         int tags [9];
         int dy;
         int dx;
@@ -436,10 +446,12 @@ package dcn_bench_pkg;
         int frac_row;
         int col;
         int frac_col;
+        pixel = pass_index * width + x;
         for (int t = 0; t < 9; t++) begin
-          tap_fields(desc[pass_index * width + x], t, dy, dx, m);
+          tap_fields(desc[pixel], t, dy, dx, m);
           sample_position(x, width, t, dy, dx, row, frac_row, col, frac_col);
           tags[t] = tag_of(row, frac_row, col, frac_col);
+          tap_tag[9 * pixel + t] = tags[t];
           if (row == 7) begin
             row7_seen[frac_col] = 1;
           end
@@ -450,15 +462,20 @@ package dcn_bench_pkg;
         tags.sort();
         for (int i = 0; i < 9; i++) begin
           bit hit;
+          issue_tag[9 * pixel + i] = tags[i];
+          issue_miss[9 * pixel + i] = 0;
           if (i > 0 && tags[i] == tags[i-1]) begin
             shared_taps++;
             continue;
           end
           cache_lookups++;
           hit = 0;
-          for (int e = 0; e < 16; e++) begin
+          for (int age = 0; age < 16; age++) begin
+            int e;
+            e = (pointer + age) % 16;
             if (entry_valid[e] && entry_tag[e] == tags[i]) begin
               hit = 1;
+              break;
             end
           end
           if (hit) begin
@@ -475,6 +492,7 @@ package dcn_bench_pkg;
             entry_tag[pointer] = tags[i];
             pointer = (pointer + 1) % 16;
           end
+          issue_miss[9 * pixel + i] = !hit;
         end
       end
     endfunction
@@ -498,7 +516,7 @@ package dcn_bench_pkg;
           end
         end
         for (int p = 0; p < passes; p++) begin
-          cache_statistics(tile * passes + p);
+          issue_taps(tile * passes + p);
         end
       end
     endfunction
@@ -826,6 +844,64 @@ package dcn_bench_pkg;
   endfunction
 
 
+
+  // macro instances are told apart by their instance names, which keep the RTL's instance and
+  // generate block names in a flattened netlist too
+
+  localparam int PLACE_OTHER = 0;
+  localparam int PLACE_WINDOW = 1;
+  localparam int PLACE_WEIGHTS = 2;
+
+  typedef struct {
+    int role;
+    int slice;
+    int bank;
+    int half;
+  } macro_place_t;
+
+  class macro_names;
+
+    static function int find(string name, string key);
+      for (int i = 0; i + key.len() <= name.len(); i++) begin
+        if (name.substr(i, i + key.len() - 1) == key) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // the first decimal digit after the key, or -1
+    static function int digit_after(string name, string key);
+      int at;
+      at = find(name, key);
+      if (at < 0) begin
+        return -1;
+      end
+      for (int i = at + key.len(); i < name.len(); i++) begin
+        if (name.getc(i) >= "0" && name.getc(i) <= "9") begin
+          return int'(name.getc(i)) - int'("0");
+        end
+      end
+      return -1;
+    endfunction
+
+    static function macro_place_t place(string name);
+      macro_place_t result;
+      result.role = PLACE_OTHER;
+      result.slice = digit_after(name, "u_slice");
+      result.bank = -1;
+      result.half = -1;
+      if (find(name, "u_window") >= 0) begin
+        result.role = PLACE_WINDOW;
+        result.bank = digit_after(name, "g_bank");
+        result.half = digit_after(name, "g_half");
+      end else if (find(name, "u_weights") >= 0) begin
+        result.role = PLACE_WEIGHTS;
+      end
+      return result;
+    endfunction
+
+  endclass
 
   typedef struct {
     bit write;

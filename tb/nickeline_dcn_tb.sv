@@ -291,10 +291,12 @@ module nickeline_dcn_tb;
     end
     purge_aborted();
     last_desc_edge = -1000;
+    macro_reset_asserted(e3);
   endfunction
 
   function automatic void core_reset_released(longint f3);
     min_take_edge = f3 + 32;
+    macro_quiet_until = f3 + 8;
   endfunction
 
   always @(posedge core_clk) begin
@@ -380,6 +382,271 @@ module nickeline_dcn_tb;
     end
   end
 
+  // macro pins
+
+  localparam int MACRO_WINDOW_WRITE = 0;
+  localparam int MACRO_WINDOW_READ = 1;
+  localparam int MACRO_WEIGHT_WRITE = 2;
+  localparam int MACRO_WEIGHT_READ = 3;
+
+  // a weight read holds the weight base in address and the taps allowed at its issue position in taps
+  typedef struct {
+    int kind;
+    int slice;
+    int bank;
+    int half;
+    int address;
+    logic [255:0] data;
+    int taps;
+    int position;
+  } macro_event_t;
+
+  macro_event_t expected_macro [longint][$];
+  macro_place_t regfile_places [];
+  macro_place_t weight_places [];
+  bit macro_armed = 0;
+  longint macro_quiet_from = -1;
+  longint macro_quiet_until = -1;
+  int weight_taps_used [SLICES];
+  longint macro_checked [4];
+  longint macro_pixels = 0;
+
+  function automatic string macro_text(macro_event_t item);
+    case (item.kind)
+      MACRO_WINDOW_WRITE: return $sformatf("slice %0d window bank %0d macro %0d write of %016h at %0d", item.slice, item.bank, item.half, item.data[63:0], item.address);
+      MACRO_WINDOW_READ: return $sformatf("slice %0d window bank %0d macro %0d read at %0d", item.slice, item.bank, item.half, item.address);
+      MACRO_WEIGHT_WRITE: return $sformatf("slice %0d weight write of word %0d", item.slice, item.address);
+      default: return $sformatf("slice %0d weight read at %0d", item.slice, item.address);
+    endcase
+  endfunction
+
+  function automatic void expect_macro(longint edge_number, macro_event_t item);
+    expected_macro[edge_number].push_back(item);
+  endfunction
+
+  // a window beat is written at edge n + 3 into bank (row mod 2, slot mod 2), macro row div 4,
+  // address 64 ((row div 2) mod 2) + slot div 2, and the weight word with its quarter 3
+  function automatic void expect_feature_writes(beat_t beat, longint e);
+    dcn_group g;
+    macro_event_t item;
+    g = group_list[beat.gid];
+    item.taps = 0;
+    item.position = 0;
+    for (int k = 0; k < SLICES; k++) begin
+      item.slice = k;
+      if (beat.kind == KIND_WINDOW) begin
+        int row;
+        int slot;
+        row = beat.index % 8;
+        slot = (beat.index / 8) % 128;
+        item.kind = MACRO_WINDOW_WRITE;
+        item.bank = 2 * (row % 2) + slot % 2;
+        item.half = row / 4;
+        item.address = 64 * ((row / 2) % 2) + slot / 2;
+        item.data = '0;
+        item.data[63:0] = beat.data[64*k +: 64];
+        expect_macro(e + 3, item);
+      end else if (beat.index % 4 == 3) begin
+        item.kind = MACRO_WEIGHT_WRITE;
+        item.bank = -1;
+        item.half = -1;
+        item.address = beat.index / 4;
+        item.data = g.weight_word[k][beat.index / 4];
+        expect_macro(e + 3, item);
+      end
+    end
+  endfunction
+
+  // Tap i of a pixel accepted at edge n reads the weight at edge n + 13 + i, and on a miss every
+  // window bank at edge n + 9 + i, rows r and r + 1 and slots s and s + 1 spread over the banks by
+  // parity. A hit reads no window macro.
+  function automatic void expect_taps(dcn_group g, int index, longint e);
+    int pass_index;
+    int base;
+    macro_event_t item;
+    pass_index = index / g.width;
+    base = (pass_index * g.width) % 128;
+    item.data = '0;
+    for (int i = 0; i < 9; i++) begin
+      int tag;
+      int row;
+      int slot;
+      int allowed;
+      tag = g.issue_tag[9 * index + i];
+      row = tag >> 11;
+      slot = (base + ((tag >> 4) & 127)) % 128;
+      allowed = 0;
+      for (int t = 0; t < 9; t++) begin
+        if (g.tap_tag[9 * index + t] == tag) begin
+          allowed |= 1 << t;
+        end
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        item.slice = k;
+        item.kind = MACRO_WEIGHT_READ;
+        item.bank = -1;
+        item.half = -1;
+        item.address = 9 * (pass_index % g.passes);
+        item.taps = allowed;
+        item.position = i;
+        expect_macro(e + 13 + i, item);
+        if (!g.issue_miss[9 * index + i]) begin
+          continue;
+        end
+        item.kind = MACRO_WINDOW_READ;
+        item.taps = 0;
+        for (int b = 0; b < 4; b++) begin
+          int bank_row;
+          int bank_slot;
+          bank_row = (row % 2 == b / 2) ? row : (row + 1) % 8;
+          bank_slot = (slot % 2 == b % 2) ? slot : (slot + 1) % 128;
+          item.bank = b;
+          item.half = bank_row / 4;
+          item.address = 64 * ((bank_row / 2) % 2) + bank_slot / 2;
+          expect_macro(e + 9 + i, item);
+        end
+      end
+    end
+  endfunction
+
+  // pending accesses stop at a core reset, and none is judged until the reset has been released
+  function automatic void macro_reset_asserted(longint e3);
+    longint edge_number;
+    macro_quiet_from = e3 - 2;
+    macro_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (expected_macro.last(edge_number) == 1 && edge_number >= macro_quiet_from) begin
+      expected_macro.delete(edge_number);
+    end
+  endfunction
+
+  function automatic bit macro_quiet(longint edge_number);
+    return edge_number >= macro_quiet_from && edge_number <= macro_quiet_until;
+  endfunction
+
+  function automatic bit take_expected(longint edge_number, macro_event_t seen);
+    if (!expected_macro.exists(edge_number)) begin
+      return 0;
+    end
+    foreach (expected_macro[edge_number][i]) begin
+      macro_event_t want;
+      want = expected_macro[edge_number][i];
+      if (want.kind != seen.kind || want.slice != seen.slice) begin
+        continue;
+      end
+      if (want.kind == MACRO_WEIGHT_READ) begin
+        int tap;
+        tap = seen.address - want.address;
+        if (want.position == 0) begin
+          weight_taps_used[seen.slice] = 0;
+        end
+        if (tap < 0 || tap > 8 || ((want.taps >> tap) & 1) == 0 || ((weight_taps_used[seen.slice] >> tap) & 1) == 1) begin
+          report_error($sformatf("slice %0d weight read of tap %0d at issue position %0d, expected one of taps %09b not yet issued", seen.slice, tap, want.position, want.taps));
+        end
+        weight_taps_used[seen.slice] |= 1 << tap;
+      end else if (want.bank != seen.bank || want.half != seen.half || want.address != seen.address || want.data != seen.data) begin
+        continue;
+      end
+      expected_macro[edge_number].delete(i);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void macro_seen(longint edge_number, macro_event_t seen);
+    if (take_expected(edge_number, seen)) begin
+      macro_checked[seen.kind]++;
+    end else if (!macro_quiet(edge_number)) begin
+      report_error({"unexpected ", macro_text(seen)});
+    end
+  endfunction
+
+  // the accesses traced at edge edge_number against those expected there
+  function automatic void check_macros(longint edge_number);
+    while (fakeregfile_128x64_trace::accesses.size() > 0) begin
+      fakeregfile_128x64_trace::access_t access;
+      macro_place_t place;
+      macro_event_t seen;
+      access = fakeregfile_128x64_trace::access_t'(fakeregfile_128x64_trace::accesses.pop_front());
+      place = regfile_places[access.place];
+      if (place.role != PLACE_WINDOW) begin
+        continue;
+      end
+      seen.kind = access.write ? MACRO_WINDOW_WRITE : MACRO_WINDOW_READ;
+      seen.slice = place.slice;
+      seen.bank = place.bank;
+      seen.half = place.half;
+      seen.address = int'(access.address);
+      seen.data = '0;
+      seen.data[63:0] = access.data;
+      seen.taps = 0;
+      seen.position = 0;
+      if (access.write && access.mask !== '1) begin
+        report_error($sformatf("%s with mask %016h", macro_text(seen), access.mask));
+      end
+      macro_seen(edge_number, seen);
+    end
+    while (fakeram7_64x256_trace::accesses.size() > 0) begin
+      fakeram7_64x256_trace::access_t access;
+      macro_event_t seen;
+      access = fakeram7_64x256_trace::access_t'(fakeram7_64x256_trace::accesses.pop_front());
+      seen.kind = access.write ? MACRO_WEIGHT_WRITE : MACRO_WEIGHT_READ;
+      seen.slice = weight_places[access.place].slice;
+      seen.bank = -1;
+      seen.half = -1;
+      seen.address = int'(access.address);
+      seen.data = access.data;
+      seen.taps = 0;
+      seen.position = 0;
+      macro_seen(edge_number, seen);
+    end
+    if (expected_macro.exists(edge_number)) begin
+      if (!macro_quiet(edge_number)) begin
+        foreach (expected_macro[edge_number][i]) begin
+          report_error({"missing ", macro_text(expected_macro[edge_number][i])});
+        end
+      end
+      expected_macro.delete(edge_number);
+    end
+  endfunction
+
+  // every window and weight macro must be found by its name before tracing starts
+  function automatic void arm_macros();
+    bit window_found [SLICES][4][2];
+    bit weights_found [SLICES];
+    regfile_places = new[fakeregfile_128x64_trace::places.size()];
+    foreach (regfile_places[i]) begin
+      macro_place_t place;
+      place = macro_names::place(fakeregfile_128x64_trace::places[i]);
+      regfile_places[i] = place;
+      if (place.role == PLACE_WINDOW) begin
+        if (place.slice < 0 || place.slice >= SLICES || place.bank < 0 || place.bank > 3 || place.half < 0 || place.half > 1 ||
+            window_found[place.slice][place.bank][place.half]) begin
+          bench_stop({"bench: window macro not placed by its name: ", fakeregfile_128x64_trace::places[i]});
+        end
+        window_found[place.slice][place.bank][place.half] = 1;
+      end
+    end
+    weight_places = new[fakeram7_64x256_trace::places.size()];
+    foreach (weight_places[i]) begin
+      macro_place_t place;
+      place = macro_names::place(fakeram7_64x256_trace::places[i]);
+      weight_places[i] = place;
+      if (place.role != PLACE_WEIGHTS || place.slice < 0 || place.slice >= SLICES || weights_found[place.slice]) begin
+        bench_stop({"bench: weight macro not placed by its name: ", fakeram7_64x256_trace::places[i]});
+      end
+      weights_found[place.slice] = 1;
+    end
+    if (fakeregfile_128x64_trace::places.size() != 8 * SLICES + 2 || weight_places.size() != SLICES) begin
+      bench_stop($sformatf("bench: %0d register files and %0d weight macros traced, the design has %0d and %0d",
+                           fakeregfile_128x64_trace::places.size(), weight_places.size(), 8 * SLICES + 2, SLICES));
+    end
+    fakeregfile_128x64_trace::accesses.delete();
+    fakeram7_64x256_trace::accesses.delete();
+    fakeregfile_128x64_trace::enabled = 1;
+    fakeram7_64x256_trace::enabled = 1;
+    macro_armed = 1;
+  endfunction
+
   // core monitor
 
   longint overwrite_margin = 1000000;
@@ -419,6 +686,7 @@ module nickeline_dcn_tb;
     beat = feat_queue[0];
     g = group_list[beat.gid];
     active = current_group();
+    expect_feature_writes(beat, e);
     if (g.aborted) begin
       return;
     end
@@ -462,6 +730,8 @@ module nickeline_dcn_tb;
     item = desc_queue[0];
     g = group_list[item.gid];
     active = current_group();
+    expect_taps(g, item.index, e);
+    macro_pixels++;
     if (g.aborted) begin
       return;
     end
@@ -526,6 +796,9 @@ module nickeline_dcn_tb;
     e = core_edges + 1;
     feat_fire = 0;
     desc_fire = 0;
+    if (macro_armed && !bench_log::finished) begin
+      check_macros(core_edges);
+    end
     if (core_armed && !bench_log::finished) begin
       if ($isunknown({feat_ready, desc_ready, res_valid})) begin
         report_error($sformatf("unknown control output feat_ready=%b desc_ready=%b res_valid=%b", feat_ready, desc_ready, res_valid));
@@ -1045,6 +1318,7 @@ module nickeline_dcn_tb;
     #(core_drive);
     core_rst_n = 1'b1;
     wait_status(32'hF, 0, 200, "power-on clear");
+    arm_macros();
     check_registers();
   endtask
 
@@ -2165,6 +2439,11 @@ module nickeline_dcn_tb;
     end
     $display("NOTE %0d groups, %0d pixels accepted, %0d results checked, %0d core resets", group_list.size(), pixels_accepted, results_checked, core_reset_count);
     $display("NOTE reuse cache model: %0d lookups, %0d hits, %0d refetches after eviction, %0d taps sharing a group", cache_lookups, cache_hits, cache_refills, shared_taps);
+    if (expected_macro.size() != 0) begin
+      report_error($sformatf("macro accesses expected at %0d edges were never judged", expected_macro.size()));
+    end
+    $display("NOTE macro pins: %0d window writes, %0d window reads, %0d weight writes and %0d weight reads matched for %0d pixels",
+             macro_checked[MACRO_WINDOW_WRITE], macro_checked[MACRO_WINDOW_READ], macro_checked[MACRO_WEIGHT_WRITE], macro_checked[MACRO_WEIGHT_READ], macro_pixels);
     $display("FIGURE cycles %0d", core_edges);
     finish_bench();
   end
