@@ -893,25 +893,44 @@ Layers
 The slices route M1 to M6. The top routes signals on M1 to M7 and crosses the
 slices from north to south on M7 only. M8 and M9 carry power only.
 
-Power grid
-==========
+Clock distribution
+==================
 
-The slice grid has rails on M1 and M2, straps on M5 and M6, and its power
-pins on M6. The top adds M7 straps over the slices and a mesh on M8 and M9.
-The chip feeds the block from 16 um bump pads on a 40 um pitch for each rail.
-The top's static IR analysis takes as its sources feed points on the M9
-straps under each pad's footprint, rather than one point per bump, which
-would concentrate the current unrealistically.
+``core_clk`` enters the top at the middle of the north edge and each slice at its north edge.
+The slice's tree comes from the tree builder, with leaves of at most 12 registers within
+25 um. Each memory clock pin has a buffer of its own beside the macro on the nearest leaf net,
+because a pin of 25 fF on a leaf of twelve registers would clock that leaf late.
 
-The static drop limit is 3% of the supply on each rail. The drops of the two
-levels add, so the limit is split as 2.5% for the top and 0.5% for each
-slice. The top carries the current of the whole block from the pads down
-through M9, M8 and M7 to the slice pins, while a slice is fed over all its M6
-pins and spreads its own current only a short distance on M5 and M6 to its
-rails. At 0.63 V, 2.5% is about 16 mV and 0.5% about 3 mV.
+The top's distribution is a trunk in the spine, built by ``flow/nickeline_dcn/trunk.tcl``:
 
-The analysis takes each 128x64 macro as 3 mW and each 64x256 macro as 5 mW,
-which is 29 mW of macro power in a slice and 122 mW in the block.
+==================  ===================================================================
+Level               Cells and place
+==================  ===================================================================
+Root                BUFx24 under the clock pin
+Half trunks         BUFx24 at a quarter of the die width to either side of the root
+Slice pins          BUFx16f beside each slice's pin, driven by the half trunk of its side
+Taps                BUFx24 at the middle of each quarter, driven by the half trunks
+Register branches   BUFx16f, one for each region below, then the delay buffers of the
+                    branch and the tree builder's local tree
+==================  ===================================================================
+
+The regions are the west column, the four quarters of the spine, and the north and south
+parts of the east column. The columns are branches of their own because a tree over a whole
+quarter reached the narrow columns up to 100 ps after the spine (run top-clock-1).
+
+A slice's registers are clocked at its pin arrival plus the slice's insertion delay, which
+its slow view states. The target of every register branch is the mean of that time over the
+four slices, and ``trunk_balance.tcl`` adds BUFx4 delay buffers behind each branch buffer
+until the branch's mean arrival is within 11 ps of it. The slice pins leave the trunk one
+level before the taps for this reason: the slice insertion delay is longer than a local tree,
+and the earlier the pins are clocked, the shorter the whole insertion.
+
+The 100 ps of skew allowed across the hierarchy is shared out as 45 ps inside a slice, 35 ps
+inside the top, and 20 ps for the mismatch between the top's mean and the slices' mean, which
+the balance sets at SS and which moves at FF as the ratio of wire to cell delay differs between
+the two sides.
+
+.. include:: power_grid.rst
 
 Late kit update
 ===============
