@@ -20,7 +20,7 @@ $(1)_RTL = $$(shell tclsh flow/sources.tcl $(1))
 $(1)_FILES = $(FLOW_COMMON) flow/$(1)/setup.tcl $(4)
 $(1)_SDC = constraints/$(1)_func.sdc
 
-.PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) place-$(2) cts-$(2) global-route-$(2) route-$(2) repair-route-$(2) final-$(2) gds-$(2) image-$(2) clean-$(1)
+.PHONY: synth-$(2) floorplan-$(2) scan-$(2) pdn-$(2) global-place-$(2) place-$(2) cts-$(2) global-route-$(2) route-$(2) repair-route-$(2) close-$(2) final-$(2) gds-$(2) image-$(2) clean-$(1)
 
 synth-$(2):
 	LEVEL=$(1) $(STAGE) build/$(1)/1_synth.v flow/synth.tcl flow/platform.tcl flow/$(1)/setup.tcl \
@@ -62,9 +62,14 @@ repair-route-$(2): route-$(2)
 	LEVEL=$(1) $(STAGE) build/$(1)/6_4_repair.odb flow/repair_route.tcl $$($(1)_FILES) \
 	  $$($(1)_SDC) build/$(1)/6_3_route.odb -- $(RUN_OPENROAD) flow/repair_route.tcl
 
-final-$(2): repair-route-$(2)
+close-$(2): repair-route-$(2)
+	LEVEL=$(1) $(STAGE) build/$(1)/6_5_close.odb flow/close.tcl $$($(1)_FILES) \
+	  $$($(1)_SDC) build/$(1)/6_4_repair.odb -- \
+	  sh -c '$(RUN_OPENROAD) flow/close.tcl && CLOSE_APPLY=1 $(RUN_OPENROAD) flow/close.tcl'
+
+final-$(2): close-$(2)
 	LEVEL=$(1) $(STAGE) build/$(1)/6_final.odb flow/final.tcl $$($(1)_FILES) \
-	  $$($(1)_SDC) build/$(1)/6_4_repair.odb -- $(RUN_OPENROAD) flow/final.tcl
+	  $$($(1)_SDC) build/$(1)/6_5_close.odb -- $(RUN_OPENROAD) flow/final.tcl
 
 gds-$(2): final-$(2)
 	$(STAGE) build/$(1)/6_final.gds flow/gds.sh build/$(1)/6_final.def $(5) -- flow/gds.sh $(1) $(5)

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage_corners 6_4_repair
+open_stage_corners 6_5_close
 global_connect
 check_macros
 check_supplies
