@@ -1,7 +1,8 @@
-# full sign-off of both levels, from the RTL to GDS
+# full sign-off of both levels, from the RTL to GDS, then of the ECO on the kit update
 # The command's verdict and each project check are printed in turn, and the target fails when
 # any of them did, after all have run.
-SIGNOFF_STEPS := signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks
+SIGNOFF_STEPS := signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks \
+  eco-replace-test signoff-eco-slice signoff-eco-top
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:

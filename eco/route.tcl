@@ -1,0 +1,53 @@
+proc extract_layout {name} {
+  global build_dir kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef -corner slow $build_dir/$name.spef
+  read_spef -corner fast $build_dir/$name.spef
+}
+
+proc needs_repair {} {
+  if {[worst_slack -corner slow -max] < 0 || [worst_slack -corner fast -min] < 0} { return 1 }
+  tee -quiet -variable report { report_check_types -max_slew -max_capacitance -violators }
+  return [regexp {VIOLATED} $report]
+}
+
+proc repair_changes {start_cells setup_margin} {
+  repair_design -slew_margin 5 -cap_margin 5
+  report_changes $start_cells repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+  report_changes $start_cells repair_setup
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+  report_changes $start_cells repair_hold
+  global_connect
+}
+
+# legal rows with the cells of the round's start locked, then a new route
+# Detailed routing does not take up the routed database where it left off: kept wires next to
+# the changed ones gave 157,060 markers at 30% of its first pass in the slice. So every signal
+# wire goes, the guides stay, updated by the incremental global route for the changed nets, and
+# the router starts clean, as the flow's repair stage does.
+proc route_changes {round_cells round_nets round} {
+  global build_dir flavours
+  set block [ord::get_db_block]
+  set locked [lock_unchanged $round_cells]
+  detailed_placement -max_displacement {1000 400}
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  set changed [report_changes $round_cells "legalized, round $round"]
+  puts "round $round: [llength [nets_to_reroute $changed $round_nets]] nets with changed cells or pins"
+  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_$round.rpt
+
+  # Wires go after the global route, which otherwise takes every net for a changed one.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+
+  filler_placement [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1
+  if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
+}

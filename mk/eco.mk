@@ -1,0 +1,69 @@
+# the late kit update and the ECO that closes each level on it
+# Each level's ECO starts from its frozen 6_final.odb and writes build/LEVEL_eco; the top reads
+# the slice's ECO views from build/dcn_slice_eco.
+ECO_THREADS ?= 4
+RUN_ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_DIR = build/kit_update
+KIT_SOURCES = $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
+  $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib*)) $(sort $(wildcard $(KIT_PLATFORM)/lef/asap7sc7p5t_*.lef))
+KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
+ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl
+ECO_CHANGES_DIR = build/eco
+
+.PHONY: kit-update eco-replace-test eco-slice eco-top signoff-eco-slice signoff-eco-top eco-changes eco-changes-slice eco-changes-top
+
+kit-update:
+	$(STAGE) $(KIT_DIR)/summary.txt scripts/kit_update.py $(KIT_SOURCES) -- python3 scripts/kit_update.py --out $(KIT_DIR)
+
+# every banned function replaced in a small netlist and proved equal
+eco-replace-test: kit-update
+	KIT_DIR=$(KIT_DIR) eco/test/replace_test.sh build/eco/replace_test
+
+# slice: ECO, GDS and the views for the top, one corner a session
+eco-slice: kit-update final-slice
+	LEVEL=dcn_slice $(STAGE) build/dcn_slice_eco/6_final.odb $(ECO_FILES) $(dcn_slice_FILES) $(dcn_slice_SDC) \
+	  $(KIT_FILES) build/dcn_slice/6_final.odb -- $(RUN_ECO_OPENROAD) eco/eco.tcl
+	$(STAGE) build/dcn_slice_eco/6_final.gds eco/gds.sh build/dcn_slice_eco/6_final.def -- eco/gds.sh dcn_slice build/dcn_slice_eco
+	for corner in slow typical fast; do \
+	  CORNER=$$corner LEVEL=dcn_slice $(STAGE) build/dcn_slice_eco/dcn_slice_$$corner.lib eco/abstract.tcl $(dcn_slice_FILES) \
+	    $(dcn_slice_SDC) $(KIT_FILES) build/dcn_slice_eco/6_final.odb build/dcn_slice_eco/6_final.spef \
+	    -- $(RUN_ECO_OPENROAD) eco/abstract.tcl || exit 1; \
+	done
+
+ECO_SLICE_VIEWS = build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/dcn_slice_slow.lib \
+  build/dcn_slice_eco/dcn_slice_typical.lib build/dcn_slice_eco/dcn_slice_fast.lib
+
+eco-top: eco-slice final-top
+	LEVEL=nickeline_dcn $(STAGE) build/nickeline_dcn_eco/6_final.odb $(ECO_FILES) $(nickeline_dcn_FILES) \
+	  $(nickeline_dcn_SDC) $(KIT_FILES) $(ECO_SLICE_VIEWS) build/nickeline_dcn/6_final.odb -- $(RUN_ECO_OPENROAD) eco/eco.tcl
+	$(STAGE) build/nickeline_dcn_eco/6_final.gds eco/gds.sh build/nickeline_dcn_eco/6_final.def \
+	  build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds \
+	  -- eco/gds.sh nickeline_dcn build/nickeline_dcn_eco build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds
+
+# banned cells left and changed-instance share, from the frozen and the ECO layout
+ECO_CHANGES = mkdir -p $(ECO_CHANGES_DIR) && python3 scripts/eco_changes.py --banned $(KIT_DIR)/banned.tsv
+ECO_SLICE_LEVEL = --level dcn_slice build/dcn_slice/6_final.def build/dcn_slice_eco/6_final.def
+ECO_TOP_LEVEL = --level nickeline_dcn build/nickeline_dcn/6_final.def build/nickeline_dcn_eco/6_final.def
+
+eco-changes-slice: eco-slice
+	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes_slice.txt $(ECO_SLICE_LEVEL)
+
+eco-changes-top: eco-top
+	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes_top.txt $(ECO_TOP_LEVEL)
+
+eco-changes: eco-top
+	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes.txt $(ECO_SLICE_LEVEL) $(ECO_TOP_LEVEL)
+
+# sign-off of each ECO level, then the project's change count, both run whatever the first gave
+signoff-eco-slice: eco-slice
+	@status=0; \
+	$(SIGNOFF) run signoff/dcn_slice_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/dcn_slice_eco || status=1; \
+	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes_slice.txt $(ECO_SLICE_LEVEL) || status=1; \
+	exit $$status
+
+signoff-eco-top: eco-top
+	@status=0; \
+	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/nickeline_dcn_eco || status=1; \
+	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes_top.txt $(ECO_TOP_LEVEL) || status=1; \
+	exit $$status
