@@ -37,7 +37,10 @@ set block_views {
 # synthesis
 # The synchronizers keep their own modules so that no register merges across them.
 set synth_keep_modules {dcn_sync dcn_reset_sync dcn_clock_gate dcn_sram_*}
-set synth_clock_period 937
+# ABC mapped the requantizer's 48-bit rounding add for 937 ps into 28 cell levels (about
+# 820 ps at SS), which left nothing for the east column's wires and clock offset. It maps
+# for 750 ps so that those paths keep their 187 ps.
+set synth_clock_period 750
 
 # constraints
 set sdc_func constraints/nickeline_dcn_func.sdc
