@@ -957,6 +957,8 @@ outlines, pins and macros where they are. The ECO database has its own
 sign-off configuration with the same limits, and the design is done when it
 signs off at both levels on the updated kit.
 
+.. include:: kit_update.rst
+
 RTL freeze
 ==========
 

@@ -1,7 +1,7 @@
 # the late kit update and the ECO that closes each level on it
 # Each level's ECO starts from its frozen 6_final.odb and writes build/LEVEL_eco; the top reads
 # the slice's ECO views from build/dcn_slice_eco.
-ECO_THREADS ?= 4
+ECO_THREADS ?= 6
 RUN_ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_DIR = build/kit_update
