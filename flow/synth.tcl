@@ -65,8 +65,8 @@ puts $handle "set_load 3.898"
 close $handle
 set lib_args {}
 foreach lib $libraries { lappend lib_args -liberty $lib }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-  -constr $constraint_file -D $synth_clock_period
+set abc_script [expr {[info exists synth_abc_script] ? $synth_abc_script : "$::env(FLOW_HOME)/scripts/abc_speed.script"}]
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $synth_clock_period
 splitnets
 opt_clean -purge
 

@@ -20,3 +20,6 @@ top-route-1b,nickeline_dcn,6_2_global_route (30 um spine),-6.6,-8.0,-28.3,0,,570
 slice-signoff-2,dcn_slice,sign-off (OPEN),-37.6,-610.4,-5.4,0,0,3818.5,28487
 top-route-2,nickeline_dcn,6_final (GDS),-12.8,-21.8,-45.9,0,0,5744.6,41619
 top-signoff-2,nickeline_dcn,sign-off (FAIL),-12.8,-21.8,-45.9,0,0,5744.6,41619
+top-route-3a,nickeline_dcn,6_1_cts (stock ABC script),-64.3,-661.5,5.1,,,5798.7,42127
+slice-route-2,dcn_slice,6_final (GDS),5.5,0.0,5.5,0,0,3851.1,28595
+slice-signoff-3,dcn_slice,sign-off (PASS),5.5,0.0,5.5,0,0,3851.1,28595

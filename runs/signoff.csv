@@ -1,18 +1,18 @@
 name,figure,value
 dcn_slice,bench_cycles,8399
 dcn_slice,bench_taps_per_cycle,1
-dcn_slice,cell_area_um2,3818.47
+dcn_slice,cell_area_um2,3851.06
 dcn_slice,core_area_um2,11591.1
 dcn_slice,die_area_um2,11834.3
 dcn_slice,excepted_endpoints,0
 dcn_slice,exceptions,4
-dcn_slice,hold_slack_ns,-0.00538
+dcn_slice,hold_slack_ns,0.005471
 dcn_slice,period_ns,0.937
-dcn_slice,power_mw,95.944
-dcn_slice,setup_slack_ns,-0.03761
+dcn_slice,power_mw,96.7684
+dcn_slice,setup_slack_ns,0.005498
 dcn_slice,synth_cells,24916
 dcn_slice,timed_endpoints,13836
-dcn_slice,wire_length_um,217851
+dcn_slice,wire_length_um,228343
 nickeline_dcn,bench_cycles,8399
 nickeline_dcn,bench_taps_per_cycle,1
 nickeline_dcn,cell_area_um2,5744.56

@@ -37,9 +37,11 @@ set block_views {
 # synthesis
 # The synchronizers keep their own modules so that no register merges across them.
 set synth_keep_modules {dcn_sync dcn_reset_sync dcn_clock_gate dcn_sram_*}
-# ABC mapped the requantizer's 48-bit rounding add for 937 ps into 28 cell levels (about
-# 820 ps at SS), which left nothing for the east column's wires and clock offset. It maps
-# for 750 ps so that those paths keep their 187 ps.
+# ABC maps the top's logic as synthesis wrote it, without the restructuring passes of the
+# stock script. Those passes turned the requantizer's 48-bit prefix add into a carry chain
+# 26 cells deep (896 ps at SS before wires, against 449 ps as written), and every sum of the
+# top is such an adder. The 750 ps target leaves room for the wires and the clock offsets.
+set synth_abc_script "+strash;&get,-n;&nf,{D};&put;topo;buffer,-c;upsize,{D};dnsize,{D}"
 set synth_clock_period 750
 
 # constraints
