@@ -7,18 +7,27 @@ HIERARCHY_CLOCKS ?= propagated
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 
-TOP_NETLIST = $(HIERARCHY_RUNS)/nickeline_dcn/layout/final.v
-SLICE_NETLIST = $(HIERARCHY_RUNS)/dcn_slice/layout/final.v
-TOP_DATABASE = build/nickeline_dcn/$(HIERARCHY_STAGE).odb
-SLICE_DATABASE = build/dcn_slice/$(HIERARCHY_STAGE).odb
+# the sign-off runs and databases of each level, the ECO's with the updated kit
+HIERARCHY_TOP_RUN ?= nickeline_dcn
+HIERARCHY_SLICE_RUN ?= dcn_slice
+HIERARCHY_KIT ?=
+
+TOP_NETLIST = $(HIERARCHY_RUNS)/$(HIERARCHY_TOP_RUN)/layout/final.v
+SLICE_NETLIST = $(HIERARCHY_RUNS)/$(HIERARCHY_SLICE_RUN)/layout/final.v
+TOP_DATABASE = build/$(HIERARCHY_TOP_RUN)/$(HIERARCHY_STAGE).odb
+SLICE_DATABASE = build/$(HIERARCHY_SLICE_RUN)/$(HIERARCHY_STAGE).odb
 
 HIERARCHY_CHECKS := flat-timing hierarchy-skew slvt-share partition-utilization channel-width
 
-.PHONY: hierarchy-checks $(HIERARCHY_CHECKS)
+.PHONY: hierarchy-checks hierarchy-checks-eco $(HIERARCHY_CHECKS)
 
 # every check, also after one has failed
 hierarchy-checks:
 	$(MAKE) --no-print-directory -k $(HIERARCHY_CHECKS)
+
+hierarchy-checks-eco:
+	$(MAKE) --no-print-directory -k $(HIERARCHY_CHECKS) HIERARCHY_DIR=build/hierarchy_eco \
+	  HIERARCHY_TOP_RUN=nickeline_dcn_eco HIERARCHY_SLICE_RUN=dcn_slice_eco HIERARCHY_KIT=build/kit_update
 
 # one flat session a mode and corner
 # A session that fails leaves no figures, which its check then reports.
@@ -27,9 +36,10 @@ define flat_session
 flat-$(1)-$(2):
 	rm -rf $(HIERARCHY_DIR)/flat/$(1)_$(2)
 	mkdir -p $(HIERARCHY_DIR)/flat
-	MODE=$(1) CORNER=$(2) CLOCKS=$(HIERARCHY_CLOCKS) OUT_DIR=$(HIERARCHY_DIR)/flat/$(1)_$(2) \
+	MODE=$(1) CORNER=$(2) CLOCKS=$(HIERARCHY_CLOCKS) KIT_DIR=$(HIERARCHY_KIT) OUT_DIR=$(HIERARCHY_DIR)/flat/$(1)_$(2) \
 	  TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) SDC=constraints/nickeline_dcn_$(1).sdc \
-	  TOP_SPEF=$(HIERARCHY_RUNS)/nickeline_dcn/parasitics/$(2).spef SLICE_SPEF=$(HIERARCHY_RUNS)/dcn_slice/parasitics/$(2).spef \
+	  TOP_SPEF=$(HIERARCHY_RUNS)/$(HIERARCHY_TOP_RUN)/parasitics/$(2).spef \
+	  SLICE_SPEF=$(HIERARCHY_RUNS)/$(HIERARCHY_SLICE_RUN)/parasitics/$(2).spef \
 	  $(STA) -no_init -no_splash -threads $(HIERARCHY_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(HIERARCHY_DIR)/flat/$(1)_$(2).log 2>&1 || tail -3 $(HIERARCHY_DIR)/flat/$(1)_$(2).log
 endef

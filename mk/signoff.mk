@@ -2,7 +2,7 @@
 # The command's verdict and each project check are printed in turn, and the target fails when
 # any of them did, after all have run.
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks \
-  eco-replace-test signoff-eco-slice signoff-eco-top
+  eco-replace-test signoff-eco-slice signoff-eco-top hierarchy-checks-eco
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:

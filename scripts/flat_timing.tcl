@@ -1,4 +1,5 @@
 source flow/platform.tcl
+if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} { set library_dir $::env(KIT_DIR)/lib }
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set clocks $::env(CLOCKS)
