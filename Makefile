@@ -59,7 +59,7 @@ route-$(2): global-route-$(2)
 	  build/$(1)/6_2_global_route.odb -- $(RUN_OPENROAD) flow/detail_route.tcl
 
 repair-route-$(2): route-$(2)
-	LEVEL=$(1) $(STAGE) build/$(1)/6_4_repair.odb flow/repair_route.tcl $$($(1)_FILES) \
+	LEVEL=$(1) $(STAGE) build/$(1)/6_4_repair.odb flow/repair_route.tcl $$(wildcard flow/$(1)/route_repair.tcl) $$($(1)_FILES) \
 	  $$($(1)_SDC) build/$(1)/6_3_route.odb -- $(RUN_OPENROAD) flow/repair_route.tcl
 
 close-$(2): repair-route-$(2)

@@ -2,6 +2,13 @@ source flow/common.tcl
 
 open_stage_corners 6_3_route
 
+# a level that closes its last misses by threshold swaps alone keeps its routing as it is
+if {[file exists flow/$level/route_repair.tcl]} { source flow/$level/route_repair.tcl }
+if {[info exists skip_route_repair] && $skip_route_repair} {
+  save_stage 6_4_repair
+  exit
+}
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
