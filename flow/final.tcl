@@ -2,6 +2,18 @@ source flow/common.tcl
 
 open_stage_corners 6_5_close
 global_connect
+
+# A netlist may not hold an instance and a net of one name. The top's clock balance named
+# five delay buffers as their own output nets, so such an instance takes a suffix.
+set block [ord::get_db_block]
+set net_names {}
+foreach net [$block getNets] { dict set net_names [$net getName] 1 }
+foreach inst [$block getInsts] {
+  if {![dict exists $net_names [$inst getName]]} continue
+  set name [$inst getName]
+  if {![$inst rename ${name}_cell]} { error "$name cannot be renamed" }
+  puts "instance $name renamed ${name}_cell, after the net of its name"
+}
 check_macros
 check_supplies
 
