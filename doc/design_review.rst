@@ -93,7 +93,9 @@ corrected, and the specification describes the corrected design.
        from the middle of the north edge. The spine is now 30 um and the
        AHB-Lite pins stand above its east end, and the global route has no
        overflow.
-     - Runs top-route-1 (overflow 1,503, then 0) and top-route-2
+     - Runs top-route-1 (overflow 1,503, then 0), top-route-2 and
+       top-route-3 (no overflow, detailed routing clean, DRC and routing
+       checks passed in top-signoff-3)
    * - R8
      - About 190 mW on 0.067 mm2. With one source point per bump the top's
        static drop scales to about 3.6%, over the whole limit.

@@ -57,19 +57,18 @@ DFFLQx4 and DFFASRHQNx1 out of synthesis and repair.
 
 The frozen databases hold the following banned instances, as counted from
 each level's ``6_final.def`` by ``scripts/eco_changes.py`` with the frozen
-layout given as its own result (``build/eco_dev/eco_changes_frozen.txt``):
+layout given as its own result (slice-route-2 and top-route-3):
 
 ======================  =========  =============
 Cell                    dcn_slice  nickeline_dcn
 ======================  =========  =============
 SDFHx1_ASAP7_75t_L      2,957      5,071
 DFFHQNx1_ASAP7_75t_L    0          17
-MAJx2_ASAP7_75t_R       1,423      1,785
-MAJx2_ASAP7_75t_L       258        26
-MAJx2_ASAP7_75t_SL      1          251
-MAJx3_ASAP7_75t_SL      0          2
-Total                   4,639      7,152
-Instances, no fill      30,096     45,032
+MAJx2_ASAP7_75t_R       1,418      1,494
+MAJx2_ASAP7_75t_L       258        3
+MAJx2_ASAP7_75t_SL      6          273
+Total                   4,639      6,858
+Instances, no fill      30,204     47,802
 ======================  =========  =============
 
 Every flop of both levels is an SDFHx1 or a DFFHQNx1, so the update resizes

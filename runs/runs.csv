@@ -23,3 +23,5 @@ top-signoff-2,nickeline_dcn,sign-off (FAIL),-12.8,-21.8,-45.9,0,0,5744.6,41619
 top-route-3a,nickeline_dcn,6_1_cts (stock ABC script),-64.3,-661.5,5.1,,,5798.7,42127
 slice-route-2,dcn_slice,6_final (GDS),5.5,0.0,5.5,0,0,3851.1,28595
 slice-signoff-3,dcn_slice,sign-off (PASS),5.5,0.0,5.5,0,0,3851.1,28595
+top-route-3,nickeline_dcn,6_final (GDS),5.1,0.0,3.7,0,0,6021.6,44389
+top-signoff-3,nickeline_dcn,sign-off (FAIL),5.1,0.0,-55.2,0,0,6021.6,44389

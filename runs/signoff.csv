@@ -15,16 +15,16 @@ dcn_slice,timed_endpoints,13836
 dcn_slice,wire_length_um,228343
 nickeline_dcn,bench_cycles,8399
 nickeline_dcn,bench_taps_per_cycle,1
-nickeline_dcn,cell_area_um2,5744.56
+nickeline_dcn,cell_area_um2,6021.55
 nickeline_dcn,core_area_um2,70837.9
 nickeline_dcn,die_area_um2,71466.1
-nickeline_dcn,excepted_endpoints,1600
-nickeline_dcn,exceptions,16
-nickeline_dcn,hold_slack_ns,-0.045912
+nickeline_dcn,excepted_endpoints,759
+nickeline_dcn,exceptions,14
+nickeline_dcn,hold_slack_ns,-0.055207
 nickeline_dcn,max_delays_ns,0.937
 nickeline_dcn,period_ns,0.937
-nickeline_dcn,power_mw,421.679
-nickeline_dcn,setup_slack_ns,-0.167758
-nickeline_dcn,synth_cells,34784
-nickeline_dcn,timed_endpoints,21687
-nickeline_dcn,wire_length_um,406960
+nickeline_dcn,power_mw,425.061
+nickeline_dcn,setup_slack_ns,-3.56863
+nickeline_dcn,synth_cells,37147
+nickeline_dcn,timed_endpoints,21692
+nickeline_dcn,wire_length_um,432334
