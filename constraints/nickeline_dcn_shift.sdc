@@ -51,9 +51,10 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # core reset
 # With test_mode set, core_rst_n passes the synchronizers through their bypass, and the tester
-# drives it in step with the shift clock like a scan input. It is timed as a synchronous
-# input on core_clk with the scan inputs' budget.
-set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+# drives it in step with the shift clock. It is timed as a synchronous input on core_clk with
+# the west inputs' budget, since the fabric side's synchronizer samples it under the
+# crossings' 937 ps bound in this mode too.
+set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 
 # crossings between core_clk and hclk

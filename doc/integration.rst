@@ -97,7 +97,8 @@ AHB-Lite inputs and hresetn                    hclk       input 1.1 ns, 0
 hrdata, hreadyout, hresp                       hclk       output 1.1 ns, 0
 scan_in[18:0], scan_out[18:0], func mode       core_clk   400 ps in, 450 ps out
 scan_in[19], scan_out[19], func mode           hclk       1.1 ns in and out
-scan ports and core_rst_n, shift mode          per chain  4 ns in and out
+scan ports, shift mode                         per chain  4 ns in and out
+core_rst_n, shift mode                         core_clk   input 400 ps, 0
 =============================================  =========  =========================
 
 In sign-off the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs

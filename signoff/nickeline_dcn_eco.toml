@@ -121,12 +121,13 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# In shift mode the reset passes the synchronizers' bypass and the tester drives it with the
-# scan inputs.
+# In shift mode the reset passes the synchronizers' bypass and the tester drives it in step
+# with the shift clock. The fabric side's synchronizer still samples it under the crossings'
+# 937 ps bound, so its budget is the west inputs' 400 ps rather than the scan inputs' 4 ns.
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 0.4]
 
 # scan flops and chains come in at layout, so functional mode alone is compared
 [[inserted]]

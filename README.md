@@ -2,32 +2,33 @@
 
 Nickeline-DCN is the modulated deformable 3x3 convolution engine of a camera NPU. It takes INT8 feature maps and per-pixel sampling descriptors on two 256-bit streams from the west, samples each of the nine taps bilinearly at a quarter-pixel offset, scales it by its modulation value, and sends requantized INT8 results east at one tap (128 multiply-accumulates) a cycle. It is implemented on the ASAP7 PDK at 1.067 GHz (0.937 ns) as a top level, `nickeline_dcn`, holding four copies of the hardened partition `dcn_slice` and 38 SRAM macros.
 
-![placed top level with the four slices and the 30 um spine, top-route-2](runs/nickeline_dcn_placed.png)
+<img src="runs/nickeline_dcn_layout.png" alt="routed top level, M2 to M4, M6 and M7, top-route-3" width="640">
 
 ## Targets and results
 
-The design is **not signed off**. Both levels have been routed to GDS and have run the full sign-off once (`runs/slice-signoff-1.rst`, `runs/top-signoff-2.rst`); every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit `da233c4` (see the specification). Every figure names its run (`runs/runs.csv`, `runs/*.rst`). Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths through a memory are estimates, since the kit's memory views are typical only.
-
-The slice on record was routed by the flow as it stood at commit `ce882df`. The flow has changed since then for the slice's misses (M5 straps every 2.7 um, smaller clock leaves, scan-output buffers, a repair stage after routing); the rebuilt slice has not been routed to the end, so those changes are untested there.
+The slice is **signed off** on the installed kit (slice-signoff-3, SIGNOFF PASS). The top is **not signed off**: its functional mode is closed at every corner, and three items of shift mode and of the ports stay open (top-signoff-3, below). Neither level is signed off on the updated kit. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`); the slice's come from the flow of commit `9e1ba27` (slice-route-2) and the top's from that of commit `001fc0d` (top-route-3), both rebuilt from a clean build folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.937 ns | slice WNS -37.6 ps, TNS -610 ps; top WNS -12.8 ps, TNS -21.8 ps; flat across both levels -37.6 ps | slice-signoff-2, top-signoff-2 |
-| Hold at FF | no miss | slice -5.4 ps; top -45.9 ps (west ports, 493 endpoints); flat -39.0 ps | slice-signoff-2, top-signoff-2 |
+| Core clock, setup at SS | 0.937 ns | slice +5.5 ps; top +5.1 ps (func); flat across both levels +5.1 ps | slice-signoff-3, top-signoff-3 |
+| Hold at FF | no miss | slice +5.5 ps; top +3.7 ps in func; shift mode -55.2 ps at SS and -44.8 ps at FF on one endpoint, the reset chain's first stage (open) | slice-signoff-3, top-signoff-3 |
 | Throughput | 1 tap a cycle (goal `bench_taps_per_cycle` at least 1.0) | 1.0 | bench `+test=workload` |
 | Latency | at most 40 cycles, equal for every pixel | 36 cycles, checked on every result | every bench run |
-| Size | about 129,000 placed cells, 38 macros | 4 x 28,487 + 41,619 = 155,567 placed cells, 38 macros | slice-signoff-2, top-signoff-2 |
-| Slice utilization | 52% at first placement | 52.1% placed (slice-place-5); 66.2% of the core with macros after routing | slice-signoff-2 |
-| Outline | about 2.5:1, west to east; channels at most 12 um | die 407.2 um x 175.5 um (2.32:1), slice 82.1 um x 144.2 um, channels 9.9 um | top-route-1 |
-| SLVT share | at most 32% of cells | slice 0.4%, top 3.9%, whole design 1.3% | `make slvt-share` |
-| Clock skew across the hierarchy | at most 100 ps | 167.3 ps at SS, 118.5 ps at FF (missed) | `make hierarchy-skew` |
-| Static IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 1.05%; top 8.55% on VDD, 7.38% on VSS (both missed) | slice-signoff-2, top-signoff-2 |
-| DRC, LVS | no class of error beyond a stock block's | slice clean; top clean | slice-signoff-2, top-signoff-2 |
+| Size | about 129,000 placed cells, 38 macros | 4 x 28,595 + 44,389 = 158,769 placed cells, 38 macros | slice-signoff-3, top-signoff-3 |
+| Slice utilization | 52% at first placement | 53.8% placed; 66.4% of the core with macros after routing | `make partition-utilization`, slice-signoff-3 |
+| Outline | about 2.5:1, west to east; channels at most 12 um | die 407.2 um x 175.5 um (2.32:1), slice 82.1 um x 144.2 um, channels 9.9 um | `make channel-width` |
+| SLVT share | at most 32% of cells | slice 0.7%, top 9.0%, whole design 3.0% | `make slvt-share` |
+| Clock skew across the hierarchy | at most 100 ps | 124.6 ps at SS (open), 74.7 ps at FF | `make hierarchy-skew` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.38% (2.69 mV); top 1.44% (10.05 mV) | slice-signoff-3, top-signoff-3 |
+| DRC, LVS | no class of error beyond a stock block's | slice clean; top clean | slice-signoff-3, top-signoff-3 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | `runs/coverage.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; slice 28 of 30 and 16 of 20 | `make ci` |
-| Scan | 20 chains, shift through every one | 20 chains of 405 to 1,556 flops shift correctly | `make scan-sim-top` |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst` |
+| Scan | 20 chains, shift through every one | 20 chains of 405 to 1,555 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-2 and top-route-3 |
+| Kit update ECO | no banned instance, at most 8% changed | not finished (see below) | `runs/eco-slice-1.rst` |
 
-The top holds about 41,000 cells against the 17,000 estimated, mostly in the four parallel 32 x 16 requantizing multipliers (`runs/synthesis.rst`).
+The top holds 37,147 cells after synthesis against the 17,000 estimated, mostly in the four parallel 32 x 16 requantizing multipliers (`runs/synthesis.rst`). Its logic is mapped by ABC as synthesis wrote it, without the stock script's restructuring, which had turned its prefix adders into carry chains (top-route-3).
+
+Power at TT is 96.8 mW a slice and 425.1 mW for the whole block, 404.8 mW of it in the slices and the memories, whose figures come from the specification's 3 mW and 5 mW a macro and so are estimates.
 
 ## Repository
 
@@ -38,15 +39,16 @@ The top holds about 41,000 cells against the 17,000 estimated, mostly in the fou
 | `model/` | bit-exact Python reference model, case generator, Rumur protocol models |
 | `tests/cases/` | test inputs and expected results written by `model/make_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
-| `flow/` | Tcl flow: shared stage scripts, and setup, floorplan and clock files per level |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists every open item |
-| `scripts/` | the floorplan and scan target check, the bump feed points, the scan shift and reset simulations, flat timing and the other checks across the hierarchy |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table, run records, layout pictures |
+| `flow/` | Tcl flow: shared stage scripts, and setup, floorplan, clock and repair files per level |
+| `eco/` | the kit-update ECO stage, its GDS and view scripts, and its replacement test |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations, frozen and ECO; `signoff/pending` lists every open item |
+| `scripts/` | the kit update, the ECO change count, the floorplan and scan target check, the bump feed points, the scan shift and reset simulations, flat timing and the other checks across the hierarchy, the drop map |
+| `doc/` | specification (with the floorplan, clocking, power-grid and kit-update references), interface, integration notes, design review |
+| `runs/` | run table, run records, layout and drop pictures |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys with `read_slang`, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` also needs Debian's `rumur`.
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout (with its Python module, `$PYTHON_EXE`) and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` also needs Debian's `rumur`.
 
 ## Commands
 
@@ -54,20 +56,34 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-On a clean checkout with an empty home folder, `make ci` ran its ten steps in 14 min 47 s (10 passed, 0 failed), with eight cores.
+On a clean checkout with an empty home folder, `make ci` ran its ten steps in 14 min 3 s of step time (10 passed, 0 failed), with eight cores, at commit `de485b4`.
 
 | Target | What it does |
 |---|---|
 | `make ci` | sign-off function checks (lock, design, bench), coverage and mutants at both levels, the slice flow through global placement, the early sign-off checks of both levels, and the floorplan check |
 | `make gds-slice`, `make gds-top` | every stage of a level from synthesis to GDS; a stage reruns only when the content of its inputs changes |
 | `make abstract-slice` | the slice's LEF and its Liberty views at SS, TT and FF, each written in a session of its own |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks below |
+| `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks below, then the kit update, the ECO of both levels and their sign-off |
+| `make kit-update` | the updated kit in `build/kit_update`, derived from the installed platform |
+| `make eco-slice`, `make eco-top` | the ECO stage of a level on its frozen routed database, on the updated kit |
+| `make eco-changes` | banned instances left and changed-instance share of each ECO level |
+| `make eco-replace-test` | every banned function replaced in a small netlist and proved equal |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for each level, from its ECO database, into `build/handoff` |
 | `make scan-sim-slice`, `make scan-sim-top` | shift through every scan chain of the routed netlists |
 | `make xprop` | four-state reset simulation in Icarus: no control output unknown after reset |
-| `make hierarchy-checks` | flat timing in OpenSTA across both levels at SS and FF in both modes, clock skew across the hierarchy, SLVT share, partition utilization and channel width |
-| `make image-slice`, `make image-top` | the layout pictures in `runs/` |
+| `make hierarchy-checks`, `make hierarchy-checks-eco` | flat timing in OpenSTA across both levels at SS and FF in both modes, clock skew across the hierarchy, SLVT share, partition utilization and channel width |
+| `make pictures`, `make path-classes` | the layout and drop pictures in `runs/`, and the setup slack at SS by path class |
 | `make model` | the reference model's self-checks and the two Rumur models (outside CI) |
 
-## What is open
+## What is closed and what is open
 
-The misses of the first full sign-off stand in `signoff/pending`, the project's own checks under keys without a colon: setup and hold at both levels, clock slew, port skew and signal slew, the static drop of the slice, port buffers, and flat timing and skew across the hierarchy. The hold misses at the top's west ports come from a clock tree that reaches the west column about 110 ps late. The late kit update and its ECO are not started. Four mutants of the top and six of the slice survive; they and their reasons are listed in `runs/mutants.rst`.
+Closed on the installed kit: every check of the slice; at the top, setup and hold of the functional mode at every corner, flat timing of the functional mode, port skew, clock slew, the static drop of both levels, DRC, LVS, equivalence, every simulation, coverage and mutants.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Hold in shift mode at the reset chain's first stage (-55.2 ps at SS). The flow repairs hold with the functional constraints, where `core_rst_n` is asynchronous. Next: delay cells in front of that register in the repair after routing.
+- 42 slew misses at the top, on the `test_mode` port net and on BUFx2 drivers of the slice broadcast lanes, and 9 output ports without a buffer. The top's repair after routing, which would resize those drivers, stopped with GRT-0232 in its incremental global route and is skipped. Next: buffer the outputs and `test_mode` at placement, and repair slew alone after routing.
+- Clock skew across the hierarchy at SS, 124.6 ps between the west port registers and the partial-sum memories.
+- The kit-update ECO: the slice's first round is described in `runs/eco-slice-1.rst`; the top's ECO has not been run, so the release views of `make handoff` do not exist yet.
+
+One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
