@@ -80,8 +80,10 @@ corrected, and the specification describes the corrected design.
      - high
      - No asynchronous-reset flops. Reset synchronizers are plain flops
        that sample the raw reset as data.
-     - Cell census of both synthesized netlists, and the banned-cell check
-       of the ECO sign-off (to be run)
+     - Cell census of both synthesized netlists and of both routed
+       databases (``doc/kit_update.rst``: no DFFASRHQN, DFFHQ or DFFLQ
+       instance), and the ECO's replacement step, which left no banned
+       instance in the slice (eco-slice-1). The ECO sign-off has not run
    * - R7
      - A 20 um spine has about 546 usable tracks on M4 and M6 against about
        600 bus wires, and nothing can cross a slice west to east because M7
@@ -103,11 +105,13 @@ corrected, and the specification describes the corrected design.
      - Limit split as 2.5% for the top and 0.5% for each slice, with feed
        points over each pad's footprint on the M9 straps. The first
        sign-off runs miss at both levels: the slice drops 1.05% on its M1
-       and M2 rails between M5 straps 5.4 um apart (the flow now places
-       them 2.7 um apart, not yet run to sign-off), and the top 8.55% on
+       and M2 rails between M5 straps 5.4 um apart, and the top 8.55% on
        VDD, worst at the partial-sum memories in the east column, which
-       lie beyond the last column of bumps. Open.
-     - Runs slice-signoff-1 and top-signoff-2
+       lie beyond the last column of bumps. The grids derived in the
+       specification from the measured drop split then gave 0.38% in the
+       slice and 1.44% in the top.
+     - Runs slice-signoff-1, top-signoff-2, slice-signoff-3 and
+       top-signoff-3
    * - R9
      - Clamping the bilinear neighbour to the last row puts two of the four
        reads (row 7 twice) in one bank, so the 2x2 read is not one access.

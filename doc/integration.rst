@@ -80,8 +80,10 @@ macro's ports. In ``shift`` mode both clocks run at 100 MHz.
 
 ``core_clk`` feeds the top level's tree, which is balanced against the trees
 of the four slices. Across both levels the register clocks spread over
-167.3 ps at SS and 118.5 ps at FF against a target of 100 ps (``make
-hierarchy-skew`` on the databases of top-signoff-2 and slice-signoff-2).
+124.6 ps at SS and 74.7 ps at FF against a target of 100 ps (``make
+hierarchy-skew`` on the databases of top-signoff-3 and slice-signoff-3). At SS
+the west port registers are clocked first (374.5 ps) and the partial-sum
+memories last (499.1 ps).
 
 The port budgets of the SDC are counted from the clock as it arrives at the
 register nearest the mean arrival of each clock (``at_mean_arrival``), not
@@ -165,18 +167,13 @@ bump map must put a bump of each rail where the analysis put it.
 ==========================  ===============================================  ===============================================
 Grid                        M9 straps                                        Bumps of each rail
 ==========================  ===============================================  ===============================================
-top-signoff-2, the routed   1.6 um wide, every 20 um a rail, VSS at          on a 40 um lattice, VDD at x = 14.54 + 40k and
-database                    x = 4.54 + 20k and VDD at x = 14.54 + 20k um     y = 47.75, 87.75, 127.75 um (30 bumps), VSS at
-                                                                             x = 24.54 + 40k and y = 27.75, 67.75, 107.75,
-                                                                             147.75 um (40 bumps), k = 0 to 9
-present flow                1.874 um wide, every 5.751 um a rail, VDD west   columns at x = 15.57 + 46.008k (k = 0 to 7) and
-                            and VSS east of each slice centre line           x = 399.2 um, alternating every 20 um from
+top-route-3, the routed     1.874 um wide, every 5.751 um a rail, VDD west   columns at x = 15.57 + 46.008k (k = 0 to 7) and
+database                    and VSS east of each slice centre line           x = 399.2 um, alternating every 20 um from
                                                                              y = 8 um with VSS first, 36 bumps a rail
 ==========================  ===============================================  ===============================================
 
-The handoff LEF gives the straps of the database it was written from. The
-test handoff has those of top-signoff-2, and so will the ECO database as long
-as the top is not routed again on the present grid.
+The handoff LEF gives the straps of the database it was written from, and
+the ECO keeps them.
 
 Drop and power
 --------------
@@ -187,20 +184,17 @@ at the typical supply of 0.7 V. The top level takes each slice as one
 current sink on its centre line, and the drop inside the slice comes on top
 of the top's.
 
-At top-signoff-2 the top level dropped 59.8 mV on VDD (8.55%) at the
-partial-sum memories and 51.7 mV on VSS (7.38%) under ``u_slice2``. At
-slice-signoff-2 the slice dropped 7.03 mV on VDD (1.00%) and 7.34 mV on VSS
-(1.05%). Both miss. The present grids are estimated in the flow, not signed
-off, at 10.4 mV on VDD and 10.1 mV on VSS for the top level and 2.69 mV on
-either rail for the slice (Estimated drop of the top, and of the slice, in the
-specification).
+At top-signoff-3 the top level dropped at most 10.05 mV (1.44%), and at
+slice-signoff-3 the slice 2.69 mV (0.38%), so the two levels together stay
+at 1.82% of the supply. The drop maps of VDD on M1 are
+``runs/nickeline_dcn_ir_VDD.png`` and ``runs/dcn_slice_ir_VDD.png``.
 
 ==================================  ==========  ========  ==================
 Load (TT, sign-off workload)        Power       Current   Run
 ==================================  ==========  ========  ==================
-Macro                               421.7 mW    602 mA    top-signoff-2
-One slice                           95.9 mW     137 mA    slice-signoff-2
-Memories of one slice               79.2 mW     113 mA    slice-signoff-2
+Macro                               425.1 mW    607 mA    top-signoff-3
+One slice                           96.8 mW     138 mA    slice-signoff-3
+Memories of one slice               79.3 mW     113 mA    slice-signoff-3
 One window memory (128x64)          8.9 mW      12.7 mA   slice-signoff-2
 ==================================  ==========  ========  ==================
 
@@ -277,7 +271,7 @@ Chains           Clock     Owner                           Scan flops
 ===============  ========  ==============================  ===================
 
 The lengths are those of ``make scan-sim-top`` on the netlist of
-top-signoff-2, which shifted through all 20 chains. Every scan flop is an
+top-route-3, which shifted through all 20 chains. Every scan flop is an
 SDFH cell with only a QN output, so each cell inverts the chain, and a chain
 of odd length (all but chains 0, 4, 8, 12 and 16) returns its pattern
 inverted. A chain does not mix clocks.
@@ -307,37 +301,33 @@ Variable                            Default                      Meaning
 ==================================  ===========================  ==================================
 
 ``make handoff`` runs no stage of the ECO itself, and stops on a missing
-input. On the frozen databases of slice-signoff-2 and top-signoff-2 and the
-installed kit (``HANDOFF_KIT`` empty), it wrote both levels in 208 s with 4
-threads. The SPEF and abstract of the slice matched the flow's own, and its
-Liberty views matched the slice views that the top level was built with.
+input. On the frozen databases of slice-route-2 and top-route-3 and the
+installed kit (``HANDOFF_KIT`` empty, ``HANDOFF_DIR=build/handoff_frozen``),
+it wrote both levels in 159 s with 4 threads.
 
 What is open
 ============
 
-The macro is not signed off, and the misses of the first full sign-off stand
-in the project's pending list. Those that reach the chip are:
+The slice is signed off on the installed kit. The top level is not, and
+neither level has been signed off on the updated kit. The items that reach
+the chip are:
 
-* Setup misses by 37.6 ps at SS inside the slices (slice-signoff-2) and by
-  12.8 ps at SS in the top level (top-signoff-2).
-* Hold at the west stream ports misses by 45.9 ps at FF on 493 endpoints
-  (top-signoff-2), because the top level's tree reaches the west column about
-  110 ps late. Until it is fixed, the west inputs need a minimum input delay
-  of 45.9 ps against the mean clock arrival to meet hold at FF.
-* In ``shift`` mode ``core_rst_n`` missed setup by 167.8 ps at top-signoff-2,
-  when it was still bounded at 937 ps. The shift constraints now time it as a
-  scan input, which has not been through sign-off.
-* The port registers of ``core_clk`` spread over 85.9 ps at SS against
-  46.9 ps, and 67 input ports meet logic with no buffer between
-  (top-signoff-2).
-* The static drop misses at both levels (`Drop and power`_), and the skew
-  across the hierarchy misses (`Clocks`_).
-* The kit-update ECO has not been run, so no view of the updated databases
-  exists yet, and ``make handoff`` has been run only on the frozen databases.
-* The routed top level carries the grid of top-signoff-2, and the present
-  grid and its bump map wait for the top to be routed again.
-* The views give ``core_clk`` a clock tree path of 86.5 to 418.3 ps at SS but
-  59.7 to 91.2 ps at FF, while ``report_clock_latency`` on the same layout and
-  constraints at FF gives 293.3 ps to the clock pin of a partial-sum memory.
-  The insertion figures of the views are not explained yet and should not be
-  used to balance the chip's tree.
+* In ``shift`` mode the reset chain's first stage misses hold by 55.2 ps at
+  SS and 44.8 ps at FF (top-signoff-3), because the flow repairs hold with
+  the functional constraints, where ``core_rst_n`` is asynchronous. Until it
+  is mended, the tester must hold ``core_rst_n`` for 60 ps after the shift
+  clock edge.
+* 42 pins of the top level exceed the 0.32 ns slew limit at SS, on the
+  ``test_mode`` port net and on drivers of the slice broadcast lanes, and 9
+  output ports (``hreadyout`` and ``scan_out``) leave from logic with no
+  buffer (top-signoff-3).
+* The skew across the hierarchy misses at SS (`Clocks`_).
+* The kit-update ECO of the slice did not finish its first round's detailed
+  routing (``runs/eco-slice-1.rst``), and the top level's ECO has not been
+  run. No view of an updated database exists, so ``make handoff`` with its
+  defaults stops on the missing ECO databases.
+* The views give ``core_clk`` a clock tree path of 330.6 to 459.7 ps at SS but
+  104.8 to 306.4 ps at FF (``build/handoff_frozen``), while the registers'
+  arrivals at FF lie between 254.6 and 329.4 ps (``make hierarchy-skew``).
+  The minimum of the FF view is not explained yet and should not be used to
+  balance the chip's tree.

@@ -72,24 +72,28 @@ def main():
     x_low, x_high = min(n[0] for n in nodes), max(n[0] for n in nodes)
     y_low, y_high = min(n[1] for n in nodes), max(n[1] for n in nodes)
     height = max(1, round(args.width * (y_high - y_low) / max(x_high - x_low, 1e-9)))
-    drops = [[0.0] * args.width for _ in range(height)]
+    drops = [[None] * args.width for _ in range(height)]
     worst = 0.0
     for x, y, volts in nodes:
         drop = abs(args.supply - volts)
         column = min(args.width - 1, int((x - x_low) / max(x_high - x_low, 1e-9) * args.width))
         row = min(height - 1, int((y_high - y) / max(y_high - y_low, 1e-9) * height))
-        drops[row][column] = max(drops[row][column], drop)
+        drops[row][column] = drop if drops[row][column] is None else max(drops[row][column], drop)
         worst = max(worst, drop)
 
-    # rows between rails carry no node, so each empty pixel takes the nearest one above or below
+    # Rows between rails carry no node, so an empty pixel takes the node just above it. Larger
+    # gaps, such as a hardened block or a macro, stay grey.
+    reach = max(2, height // 60)
     for column in range(args.width):
-        last = None
+        last, distance = None, 0
         for row in range(height):
-            if drops[row][column] > 0:
-                last = drops[row][column]
-            elif last is not None:
+            if drops[row][column] is not None:
+                last, distance = drops[row][column], 0
+            elif last is not None and distance < reach:
                 drops[row][column] = last
-    pixels = [[colour(drop / worst if worst else 0.0) for drop in row] for row in drops]
+                distance += 1
+    pixels = [[(200, 200, 200) if drop is None else colour(drop / worst if worst else 0.0) for drop in row]
+              for row in drops]
     write_png(args.png, args.width, height, pixels)
     print(f"{args.png}: {len(nodes)} nodes on {args.layer}, worst drop {worst * 1000:.2f} mV")
     return 0
