@@ -43,7 +43,7 @@ global-place-$(2): pdn-$(2)
 	  $$($(1)_SDC) build/$(1)/4_pdn.odb -- $(RUN_OPENROAD) flow/global_place.tcl
 
 place-$(2): global-place-$(2)
-	LEVEL=$(1) $(STAGE) build/$(1)/5_place.odb flow/place.tcl $$($(1)_FILES) \
+	LEVEL=$(1) $(STAGE) build/$(1)/5_place.odb flow/place.tcl $$(wildcard flow/$(1)/place_repair.tcl) $$($(1)_FILES) \
 	  $$($(1)_SDC) build/$(1)/5_1_global_place.odb -- $(RUN_OPENROAD) flow/place.tcl
 
 cts-$(2): place-$(2)

@@ -17,6 +17,7 @@ repair_tie_fanout -separation 1 $tie_low_cell/L
 repair_tie_fanout -separation 1 $tie_high_cell/H
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+if {[file exists flow/$level/place_repair.tcl]} { source flow/$level/place_repair.tcl }
 global_connect
 # Repeaters on nets that cross a hardened slice land on it and move up to half its width away.
 detailed_placement -max_displacement {1000 400}
