@@ -80,10 +80,10 @@ macro's ports. In ``shift`` mode both clocks run at 100 MHz.
 
 ``core_clk`` feeds the top level's tree, which is balanced against the trees
 of the four slices. Across both levels the register clocks spread over
-124.6 ps at SS and 74.7 ps at FF against a target of 100 ps (``make
-hierarchy-skew`` on the databases of top-signoff-3 and slice-signoff-3). At SS
-the west port registers are clocked first (374.5 ps) and the partial-sum
-memories last (499.1 ps).
+112.7 ps at SS and 64.7 ps at FF against a target of 100 ps (``make
+hierarchy-skew`` on the databases of top-signoff-4 and slice-signoff-3). At SS
+the west port registers are clocked first (387.9 ps) and the partial-sum
+memories last (500.6 ps).
 
 The port budgets of the SDC are counted from the clock as it arrives at the
 register nearest the mean arrival of each clock (``at_mean_arrival``), not
@@ -167,7 +167,7 @@ bump map must put a bump of each rail where the analysis put it.
 ==========================  ===============================================  ===============================================
 Grid                        M9 straps                                        Bumps of each rail
 ==========================  ===============================================  ===============================================
-top-route-3, the routed     1.874 um wide, every 5.751 um a rail, VDD west   columns at x = 15.57 + 46.008k (k = 0 to 7) and
+top-route-4, the routed     1.874 um wide, every 5.751 um a rail, VDD west   columns at x = 15.57 + 46.008k (k = 0 to 7) and
 database                    and VSS east of each slice centre line           x = 399.2 um, alternating every 20 um from
                                                                              y = 8 um with VSS first, 36 bumps a rail
 ==========================  ===============================================  ===============================================
@@ -184,7 +184,7 @@ at the typical supply of 0.7 V. The top level takes each slice as one
 current sink on its centre line, and the drop inside the slice comes on top
 of the top's.
 
-At top-signoff-3 the top level dropped at most 10.05 mV (1.44%), and at
+At top-signoff-4 the top level dropped at most 10.05 mV (1.44%), and at
 slice-signoff-3 the slice 2.69 mV (0.38%), so the two levels together stay
 at 1.82% of the supply. The drop maps of VDD on M1 are
 ``runs/nickeline_dcn_ir_VDD.png`` and ``runs/dcn_slice_ir_VDD.png``.
@@ -192,7 +192,7 @@ at 1.82% of the supply. The drop maps of VDD on M1 are
 ==================================  ==========  ========  ==================
 Load (TT, sign-off workload)        Power       Current   Run
 ==================================  ==========  ========  ==================
-Macro                               425.1 mW    607 mA    top-signoff-3
+Macro                               425.1 mW    607 mA    top-signoff-4
 One slice                           96.8 mW     138 mA    slice-signoff-3
 Memories of one slice               79.3 mW     113 mA    slice-signoff-3
 One window memory (128x64)          8.9 mW      12.7 mA   slice-signoff-2
@@ -271,7 +271,7 @@ Chains           Clock     Owner                           Scan flops
 ===============  ========  ==============================  ===================
 
 The lengths are those of ``make scan-sim-top`` on the netlist of
-top-route-3, which shifted through all 20 chains. Every scan flop is an
+top-route-4, which shifted through all 20 chains. Every scan flop is an
 SDFH cell with only a QN output, so each cell inverts the chain, and a chain
 of odd length (all but chains 0, 4, 8, 12 and 16) returns its pattern
 inverted. A chain does not mix clocks.
@@ -312,15 +312,9 @@ The slice is signed off on the installed kit. The top level is not, and
 neither level has been signed off on the updated kit. The items that reach
 the chip are:
 
-* In ``shift`` mode the reset chain's first stage misses hold by 55.2 ps at
-  SS and 44.8 ps at FF (top-signoff-3), because the flow repairs hold with
-  the functional constraints, where ``core_rst_n`` is asynchronous. Until it
-  is mended, the tester must hold ``core_rst_n`` for 60 ps after the shift
-  clock edge.
-* 42 pins of the top level exceed the 0.32 ns slew limit at SS, on the
-  ``test_mode`` port net and on drivers of the slice broadcast lanes, and 9
-  output ports (``hreadyout`` and ``scan_out``) leave from logic with no
-  buffer (top-signoff-3).
+* 7 pins of the top level exceed the 0.32 ns slew limit, by up to 26 ps at
+  SS, in the slice-sum return registers (top-signoff-4). They lie inside the
+  macro and do not change its port timing.
 * The skew across the hierarchy misses at SS (`Clocks`_).
 * The kit-update ECO of the slice did not finish its first round's detailed
   routing (``runs/eco-slice-1.rst``), and the top level's ECO has not been

@@ -2,33 +2,34 @@
 
 Nickeline-DCN is the modulated deformable 3x3 convolution engine of a camera NPU. It takes INT8 feature maps and per-pixel sampling descriptors on two 256-bit streams from the west, samples each of the nine taps bilinearly at a quarter-pixel offset, scales it by its modulation value, and sends requantized INT8 results east at one tap (128 multiply-accumulates) a cycle. It is implemented on the ASAP7 PDK at 1.067 GHz (0.937 ns) as a top level, `nickeline_dcn`, holding four copies of the hardened partition `dcn_slice` and 38 SRAM macros.
 
-<img src="runs/nickeline_dcn_layout.png" alt="routed top level, M2 to M4, M6 and M7, top-route-3" width="640">
+<img src="runs/nickeline_dcn_layout.png" alt="routed top level, M2 to M4, M6 and M7, top-route-4" width="640">
 
 ## Targets and results
 
-The slice is **signed off** on the installed kit (slice-signoff-3, SIGNOFF PASS). The top is **not signed off**: its functional mode is closed at every corner, and three items of shift mode and of the ports stay open (top-signoff-3, below). Neither level is signed off on the updated kit. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`); the slice's come from the flow of commit `9e1ba27` (slice-route-2) and the top's from that of commit `001fc0d` (top-route-3), both rebuilt from a clean build folder.
+The slice is **signed off** on the installed kit (slice-signoff-3, SIGNOFF PASS). The top is **not signed off**: setup and hold are closed in both modes at every corner, and sign-off's one miss is the slew of 7 pins, up to 0.346 ns against 0.32 ns (top-signoff-4). The clock skew across the hierarchy at SS also misses. Neither level is signed off on the updated kit. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`); the slice's come from the flow of commit `9e1ba27` (slice-route-2) and the top's from that of commit `cfdce23` (top-route-4), both rebuilt from a clean build folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.937 ns | slice +5.5 ps; top +5.1 ps (func); flat across both levels +5.1 ps | slice-signoff-3, top-signoff-3 |
-| Hold at FF | no miss | slice +5.5 ps; top +3.7 ps in func; shift mode -55.2 ps at SS and -44.8 ps at FF on one endpoint, the reset chain's first stage (open) | slice-signoff-3, top-signoff-3 |
+| Core clock, setup at SS | 0.937 ns | slice +5.5 ps; top +5.0 ps; flat across both levels +5.0 ps | slice-signoff-3, top-signoff-4 |
+| Hold at FF | no miss | slice +5.5 ps; top +2.9 ps; flat +2.9 ps, in both modes | slice-signoff-3, top-signoff-4 |
 | Throughput | 1 tap a cycle (goal `bench_taps_per_cycle` at least 1.0) | 1.0 | bench `+test=workload` |
 | Latency | at most 40 cycles, equal for every pixel | 36 cycles, checked on every result | every bench run |
-| Size | about 129,000 placed cells, 38 macros | 4 x 28,595 + 44,389 = 158,769 placed cells, 38 macros | slice-signoff-3, top-signoff-3 |
+| Size | about 129,000 placed cells, 38 macros | 4 x 28,595 + 44,708 = 159,088 placed cells, 38 macros | slice-signoff-3, top-signoff-4 |
 | Slice utilization | 52% at first placement | 53.8% placed; 66.4% of the core with macros after routing | `make partition-utilization`, slice-signoff-3 |
 | Outline | about 2.5:1, west to east; channels at most 12 um | die 407.2 um x 175.5 um (2.32:1), slice 82.1 um x 144.2 um, channels 9.9 um | `make channel-width` |
-| SLVT share | at most 32% of cells | slice 0.7%, top 9.0%, whole design 3.0% | `make slvt-share` |
-| Clock skew across the hierarchy | at most 100 ps | 124.6 ps at SS (open), 74.7 ps at FF | `make hierarchy-skew` |
-| Static IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.38% (2.69 mV); top 1.44% (10.05 mV) | slice-signoff-3, top-signoff-3 |
-| DRC, LVS | no class of error beyond a stock block's | slice clean; top clean | slice-signoff-3, top-signoff-3 |
+| SLVT share | at most 32% of cells | slice 0.7%, top 8.2%, whole design 2.8% | `make slvt-share` |
+| Clock skew across the hierarchy | at most 100 ps | 112.7 ps at SS (open), 64.7 ps at FF | `make hierarchy-skew` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.38% (2.69 mV); top 1.44% (10.05 mV) | slice-signoff-3, top-signoff-4 |
+| DRC, LVS | no class of error beyond a stock block's | slice clean; top clean | slice-signoff-3, top-signoff-4 |
+| Slew | 0.32 ns | slice met; top 0.346 ns on 7 pins (open) | slice-signoff-3, top-signoff-4 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | `runs/coverage.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst` |
-| Scan | 20 chains, shift through every one | 20 chains of 405 to 1,555 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-2 and top-route-3 |
+| Scan | 20 chains, shift through every one | 20 chains of 405 to 1,555 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-2 and top-route-4 |
 | Kit update ECO | no banned instance, at most 8% changed | not finished (see below) | `runs/eco-slice-1.rst` |
 
 The top holds 37,147 cells after synthesis against the 17,000 estimated, mostly in the four parallel 32 x 16 requantizing multipliers (`runs/synthesis.rst`). Its logic is mapped by ABC as synthesis wrote it, without the stock script's restructuring, which had turned its prefix adders into carry chains (top-route-3).
 
-Power at TT is 96.8 mW a slice and 425.1 mW for the whole block, 404.8 mW of it in the slices and the memories, whose figures come from the specification's 3 mW and 5 mW a macro and so are estimates.
+Power at TT is 96.8 mW a slice and 425.1 mW for the whole block (top-signoff-4), 404.8 mW of it in the slices and the memories, whose figures come from the specification's 3 mW and 5 mW a macro and so are estimates.
 
 ## Repository
 
@@ -77,13 +78,13 @@ On a clean checkout with an empty home folder, `make ci` ran its ten steps in 14
 
 ## What is closed and what is open
 
-Closed on the installed kit: every check of the slice; at the top, setup and hold of the functional mode at every corner, flat timing of the functional mode, port skew, clock slew, the static drop of both levels, DRC, LVS, equivalence, every simulation, coverage and mutants.
+Closed on the installed kit: every check of the slice; at the top, setup and hold in both modes at every corner, flat timing across both levels, port skew and port buffers, clock slew, the static drop of both levels, DRC, LVS, equivalence, every simulation, coverage and mutants.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Hold in shift mode at the reset chain's first stage (-55.2 ps at SS). The flow repairs hold with the functional constraints, where `core_rst_n` is asynchronous. Next: delay cells in front of that register in the repair after routing.
-- 42 slew misses at the top, on the `test_mode` port net and on BUFx2 drivers of the slice broadcast lanes, and 9 output ports without a buffer. The top's repair after routing, which would resize those drivers, stopped with GRT-0232 in its incremental global route and is skipped. Next: buffer the outputs and `test_mode` at placement, and repair slew alone after routing.
-- Clock skew across the hierarchy at SS, 124.6 ps between the west port registers and the partial-sum memories.
-- The kit-update ECO: the slice's first round is described in `runs/eco-slice-1.rst`; the top's ECO has not been run, so the release views of `make handoff` do not exist yet.
+- 7 slew misses at the top, up to 0.346 ns against 0.32 ns, on a scan link and two cloned gates of the slice-sum return registers. The top keeps its routing after detailed routing, because its repair after routing stopped with GRT-0232 in the incremental global route (top-route-3), so nothing resizes these drivers after routing. Next: find why the incremental global route of the top fails, or size these drivers with the same margin as the broadcast lanes.
+- Clock skew across the hierarchy at SS, 112.7 ps between the west port registers and the partial-sum memories.
+- The kit-update ECO. The slice's first round replaced all 4,639 banned instances and changed 104 others (0.34%), but its detailed route did not converge in four hours and was stopped (`runs/eco-slice-1.rst`); the top's ECO has not been run. No level is signed off on the updated kit, and the ECO views of `make handoff` do not exist, so there is no release yet. Next: the compact one-cell form for every majority cell, judged at the first router pass.
+- `make signoff` has not been run from a clean checkout; the figures above come from the stage runs named beside them.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
