@@ -81,14 +81,13 @@ puts "banned logic: [replace_banned $logic $forms], [dict size $forms] majority 
 global_connect
 if {[llength [banned_left $kit_banned]]} { error "banned instances left: [lrange [banned_left $kit_banned] 0 9]" }
 
-# first repair, with the extracted parasitics of the unchanged nets
-# Nets that the replacements created or reconnected carry no parasitics until the layout is
-# extracted again, so this round repairs setup with a wider margin.
-repair_changes $start_cells 20
+# first repair
+repair_changes $start_cells 20 placement
 set round_cells $start_cells
 set round_nets $start_nets
 
-foreach round {1 2} {
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   route_changes $round_cells $round_nets $round
   check_macros
   check_supplies
@@ -101,14 +100,14 @@ foreach round {1 2} {
   extract_layout 6_final
   record_corner_figures eco_round$round
   report_changes $start_cells "round $round"
-  if {$round == 2 || ![needs_repair]} break
+  if {$round == $rounds || ![needs_repair]} break
 
-  # second repair, on the layout as extracted
+  # next repair, on the layout as extracted
   remove_fillers
   set round_cells [cell_state]
   set round_nets [net_state]
   global_route -start_incremental
-  repair_changes $start_cells 5
+  repair_changes $start_cells 5 extracted
 }
 
 record_corner_figures 6_final

@@ -12,10 +12,20 @@ proc needs_repair {} {
   return [regexp {VIOLATED} $report]
 }
 
-proc repair_changes {start_cells setup_margin} {
-  repair_design -slew_margin 5 -cap_margin 5
-  report_changes $start_cells repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
+# Nets that the replacements or a repair create carry no extracted parasitics, and the repair
+# takes them for bare pins. Round 1 of eco-slice-2 repaired that way to +5 ps and extracted at
+# -234 ps. The first repair therefore times every net from placement, and later rounds, on the
+# extracted layout, only resize cells and swap pins, which creates no net.
+proc repair_changes {start_cells setup_margin source} {
+  if {$source eq "placement"} {
+    estimate_parasitics -placement
+    repair_design -slew_margin 5 -cap_margin 5
+    report_changes $start_cells repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal
+  }
   report_changes $start_cells repair_setup
   repair_timing -hold -hold_margin 3 -max_buffer_percent 2
   report_changes $start_cells repair_hold
@@ -24,21 +34,31 @@ proc repair_changes {start_cells setup_margin} {
 
 # legal rows with the cells of the round's start locked, then a new route
 # Detailed routing does not take up the routed database where it left off: kept wires next to
-# the changed ones gave 157,060 markers at 30% of its first pass in the slice. So every signal
-# wire goes, the guides stay, updated by the incremental global route for the changed nets, and
-# the router starts clean, as the flow's repair stage does.
+# the changed ones gave 157,060 markers at 30% of its first pass in the slice. Guides kept from
+# the incremental global route, with every wire gone, started the router at 15,438 markers and
+# left 5 after 41 passes and four hours (eco-slice-1). So every signal wire goes and the nets are
+# routed as the flow routes them: a new global route with the flow's settings, then the router.
 proc route_changes {round_cells round_nets round} {
-  global build_dir flavours
+  global build_dir flavours signal_layers
   set block [ord::get_db_block]
   set locked [lock_unchanged $round_cells]
   detailed_placement -max_displacement {1000 400}
   foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # new cells that legalization moved away are timed again in their rows, and only resized
+  if {$round == 1} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000 -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal
+    set locked [lock_unchanged $round_cells]
+    detailed_placement -max_displacement {1000 400}
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+  }
   check_placement -verbose
   set changed [report_changes $round_cells "legalized, round $round"]
   puts "round $round: [llength [nets_to_reroute $changed $round_nets]] nets with changed cells or pins"
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_$round.rpt
 
-  # Wires go after the global route, which otherwise takes every net for a changed one.
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -48,6 +68,10 @@ proc route_changes {round_cells round_nets round} {
   filler_placement [concat {*}[lmap flavour $flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
   global_connect
   check_placement -verbose
+  set top_layer [lindex $signal_layers 1]
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_macro_extension 2
+  global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion_full_$round.rpt -verbose
   detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1
   if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
 }

@@ -25,6 +25,8 @@ fi
 mkdir -p "$(dirname "$output")"
 rm -f "$output" "$output.sha256"
 log="${output%.*}.log"
+# the stream of a database keeps the log of the stage that wrote it
+[ "${output##*.}" = gds ] && log="${output%.*}_gds.log"
 start=$(date +%s)
 echo "running: $output (log $log)"
 "$@" > "$log" 2>&1

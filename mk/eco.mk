@@ -1,14 +1,14 @@
 # the late kit update and the ECO that closes each level on it
 # Each level's ECO starts from its frozen 6_final.odb and writes build/LEVEL_eco; the top reads
 # the slice's ECO views from build/dcn_slice_eco.
-ECO_THREADS ?= 6
+ECO_THREADS ?= 8
 RUN_ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_DIR = build/kit_update
 KIT_SOURCES = $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
   $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib*)) $(sort $(wildcard $(KIT_PLATFORM)/lef/asap7sc7p5t_*.lef))
 KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
-ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl
+ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl
 ECO_CHANGES_DIR = build/eco
 
 .PHONY: kit-update eco-replace-test eco-slice eco-top signoff-eco-slice signoff-eco-top eco-changes eco-changes-slice eco-changes-top
