@@ -56,7 +56,9 @@ proc route_changes {round_cells round_nets round} {
   }
   check_placement -verbose
   set changed [report_changes $round_cells "legalized, round $round"]
-  puts "round $round: [llength [nets_to_reroute $changed $round_nets]] nets with changed cells or pins"
+  set reroute {}
+  foreach net [nets_to_reroute $changed $round_nets] { dict set reroute [$net getName] 1 }
+  puts "round $round: [dict size $reroute] nets with changed cells or pins"
   global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_$round.rpt
 
   foreach net [$block getNets] {
@@ -71,7 +73,33 @@ proc route_changes {round_cells round_nets round} {
   set top_layer [lindex $signal_layers 1]
   set_global_routing_layer_adjustment M2-$top_layer 0.25
   set_macro_extension 2
+
+  # Clock nets between unchanged cells are routed again along their frozen guides. A new global
+  # route drew one upper net of the slice's tree 195 um long against 127 um, and clocked its leaf
+  # 130 ps after the next one (eco-slice-3). Kept wires instead broke the router's connectivity
+  # check on five clock nets (eco-slice-4).
+  set clock_guides {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} { dict set clock_guides [$net getName] $guides }
+  }
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion_full_$round.rpt -verbose
-  detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1
+  dict for {name guides} $clock_guides {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    foreach entry $guides {
+      lassign $entry layer via_layer box congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+  }
+  puts "round $round: [dict size $clock_guides] clock nets on their frozen guides"
+  detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
   if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
 }

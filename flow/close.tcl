@@ -78,6 +78,41 @@ for {set round 0} {$round < 60 && [sta::worst_slack -max] < 5.0} {incr round} {
   }
   lappend swaps [get_full_name $best] $new
 }
+# Drivers of pins over the slew limit take a faster flavour too, flops included. A scan link
+# from a small flop read 0.338 ns at SS against 0.32 ns at the top, where the routing is kept
+# (top-signoff-4); the swap keeps the footprint and pins, as above.
+for {set round 0} {$round < 3} {incr round} {
+  tee -quiet -variable report { report_check_types -max_slew -violators }
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    if {$name in $refused} continue
+    set cell [get_cells $name]
+    set old [get_property $cell ref_name]
+    set new [faster_master $old]
+    if {$new eq ""} continue
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
+    if {[sta::worst_slack -min] < $hold_floor} {
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      lappend refused $name
+      continue
+    }
+    lappend swaps $name $new
+    incr swapped
+  }
+  puts "slew round $round: [dict size $drivers] drivers, $swapped swapped"
+  if {$swapped == 0} break
+}
+report_check_types -max_slew -max_capacitance -violators
+
 puts "[expr {[llength $swaps] / 2}] swaps chosen"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -21,9 +21,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # Two rounds, because the nets that the first round touches are routed again at its end, and
 # in the slice that cost the weight broadcast 105 ps after the repair had met timing.
+# A level may ask for a wider slew margin (route_slew_margin in its setup.tcl).
+set slew_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : 10}]
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000
   repair_timing -hold -hold_margin 6 -max_buffer_percent 20
   global_connect

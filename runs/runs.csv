@@ -29,3 +29,5 @@ eco-slice-1,dcn_slice,ECO round 1 detailed route (stopped),-17.8,-135.3,5.0,0,5,
 top-route-4,nickeline_dcn,6_final (GDS),5.0,0.0,2.9,0,0,6062.9,44708
 top-signoff-4,nickeline_dcn,sign-off (FAIL: 7 slew pins),5.0,0.0,2.9,0,0,6062.9,44708
 eco-slice-2,dcn_slice,ECO round 2 routed (timing missed),-83.8,-4421.4,-10.5,0,0,,
+eco-slice-3,dcn_slice,ECO round 1 routed (clock rerouted; stopped),-100.7,-7036.2,-54.2,0,0,,
+eco-slice-4,dcn_slice,ECO round 1 router stopped (DRT-0206 on kept clock wires),,,,0,,,

@@ -74,3 +74,9 @@ set grid_pin_layer M9
 
 # placement
 set place_density 0.55
+
+# routing
+# The top keeps its routing after detailed routing (route_repair.tcl), so the repair at global
+# route takes slew with a wider margin: a 44-load broadcast net met the limit there with 10%
+# and read 0.324 ns against 0.32 ns after routing (top-signoff-4).
+set route_slew_margin 30

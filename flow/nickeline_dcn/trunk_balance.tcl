@@ -38,15 +38,23 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# The memories' buffers move down to the leaf nets beside them. The net above a leaf spans
-# a whole quarter here, and the wire from it to the east column put 190 ps on a memory.
-foreach inst [$block getInsts] {
-  if {![string match *clkbuf_memory* [$inst getName]]} continue
-  set input [$inst findITerm A]
-  lassign [centre $inst] x y
+# Registers that the tree builder hung on a net above the leaves are clocked a whole leaf early:
+# one west port register reached 387.9 ps at SS where the rest of the top and the slices lay
+# between 412 and 463 ps (top-signoff-4). Each flop there joins the leaf net nearest to it. A
+# leaf net drives flops and no tree buffer; clock gates stay where the tree put them.
+proc drives_tree_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set true_leaves [lmap driver $leaf_drivers { expr {[drives_tree_buffer [$driver getNet]] ? [continue] : $driver} }]
+
+proc nearest_leaf {x y} {
+  global true_leaves
   set nearest ""
   set best 1e18
-  foreach driver $leaf_drivers {
+  foreach driver $true_leaves {
     lassign [centre [$driver getInst]] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best} {
@@ -54,9 +62,25 @@ foreach inst [$block getInsts] {
       set nearest $driver
     }
   }
-  $input disconnect
-  $input connect [$nearest getNet]
+  return $nearest
 }
+
+set moved 0
+foreach driver $leaf_drivers {
+  set net [$driver getNet]
+  if {![drives_tree_buffer $net]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [centre [$iterm getInst]] x y
+    set leaf [nearest_leaf $x $y]
+    $iterm disconnect
+    $iterm connect [$leaf getNet]
+    incr moved
+    puts "[[$iterm getInst] getName] from [$net getName] to [[$leaf getInst] getName]"
+  }
+}
+puts "$moved flops moved from upper tree nets to leaves"
 estimate_parasitics -placement
 
 # One target for every branch: the mean over the slices of pin arrival plus insertion delay.
@@ -89,3 +113,38 @@ foreach branch_net $branches {
   puts [format "%s: %d registers at %.1f ps for %.1f ps, %d delay buffers" [$branch getName] \
     [llength $sinks] $mean $target $added]
 }
+
+# memories beside the registers
+# Each memory's buffer hangs from the leaf net nearest to it or from the net above that leaf,
+# whichever brings its clock pin nearer the target. From the leaf net, with the buffer's 25 fF
+# load and a wire of up to 63 um, the partial-sum memories came 27 to 38 ps after the latest
+# register of the top and 113 ps after the earliest (top-signoff-4).
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf_memory* [$inst getName]]} continue
+  set input [$inst findITerm A]
+  set output_net [[$inst findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins [pin_of $iterm] }
+  }
+  lassign [centre $inst] x y
+  set leaf [nearest_leaf $x $y]
+  set candidates [list [$leaf getNet] [[[$leaf getInst] findITerm A] getNet]]
+  set best ""
+  set best_error 1e18
+  foreach net $candidates {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    puts [format "%s from %s: %.1f ps for %.1f ps" [$inst getName] [$net getName] $arrival $target]
+    if {abs($arrival - $target) < $best_error} {
+      set best_error [expr {abs($arrival - $target)}]
+      set best $net
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts "[$inst getName] from [$best getName]"
+}
+estimate_parasitics -placement
