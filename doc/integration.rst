@@ -80,10 +80,8 @@ macro's ports. In ``shift`` mode both clocks run at 100 MHz.
 
 ``core_clk`` feeds the top level's tree, which is balanced against the trees
 of the four slices. Across both levels the register clocks spread over
-112.7 ps at SS and 64.7 ps at FF against a target of 100 ps (``make
-hierarchy-skew`` on the databases of top-signoff-4 and slice-signoff-3). At SS
-the west port registers are clocked first (387.9 ps) and the partial-sum
-memories last (500.6 ps).
+52.3 ps at SS and 48.7 ps at FF against a target of 100 ps (``make
+hierarchy-skew`` on the databases of top-signoff-5 and slice-signoff-3).
 
 The port budgets of the SDC are counted from the clock as it arrives at the
 register nearest the mean arrival of each clock (``at_mean_arrival``), not
@@ -312,14 +310,15 @@ The slice is signed off on the installed kit. The top level is not, and
 neither level has been signed off on the updated kit. The items that reach
 the chip are:
 
-* 7 pins of the top level exceed the 0.32 ns slew limit, by up to 26 ps at
-  SS, in the slice-sum return registers (top-signoff-4). They lie inside the
-  macro and do not change its port timing.
-* The skew across the hierarchy misses at SS (`Clocks`_).
-* The kit-update ECO of the slice did not finish its first round's detailed
-  routing (``runs/eco-slice-1.rst``), and the top level's ECO has not been
-  run. No view of an updated database exists, so ``make handoff`` with its
-  defaults stops on the missing ECO databases.
+* The top level's routing holds one short on M6 between two nets in the west
+  column, near (4.87, 137.81) um, which its router left (top-route-5). It
+  fails sign-off's routing and LVS checks and must be mended before the
+  macro's GDS is used.
+* The kit-update ECO of the slice has not closed: after its first round the
+  slice reads -98.1 ps of setup at SS on the updated kit
+  (``runs/eco-slice-5.rst``), and the top level's ECO has not been run. No
+  view of an updated database exists, so ``make handoff`` with its defaults
+  stops on the missing ECO databases.
 * The views give ``core_clk`` a clock tree path of 330.6 to 459.7 ps at SS but
   104.8 to 306.4 ps at FF (``build/handoff_frozen``), while the registers'
   arrivals at FF lie between 254.6 and 329.4 ps (``make hierarchy-skew``).

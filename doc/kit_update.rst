@@ -116,19 +116,27 @@ top's frozen database. The steps are:
    flavour, on the same nets (table below). A majority cell whose output has
    less than 100 ps of setup slack after the flop resizing takes the fast
    form, the others the compact one.
-5. Repair slew and capacitance, setup with a margin of 20 ps and hold with a
-   margin of 3 ps, at both corners. Nets that the replacements reconnected
-   have no parasitics until the next extraction, which the wider setup
-   margin covers.
-6. Lock every cell that is unchanged since the start, legalize, and unlock.
+5. Time every net from placement, then repair slew and capacitance, setup
+   with a margin of 20 ps and no gate cloning, and hold with a margin of
+   3 ps, at both corners. Nets that the replacements create carry no
+   extracted parasitics, and a repair on the extracted ones alone took them
+   for bare pins (run eco-slice-2).
+6. Lock every cell that is unchanged since the start, legalize, repair setup
+   once more by resizing alone with the cells in their rows, legalize again,
+   and unlock.
 7. Remove every signal wire, finish the incremental global route, place the
-   fill and route. Detailed routing cannot continue a routed database: with
-   the unchanged wires kept it reported 157,060 markers at 30% of its first
-   pass in the slice.
+   fill, and route every net again as the flow does, with a new global route
+   and at most 30 router passes. Clock nets between unchanged cells get
+   their frozen guides back before the router runs, since the new global
+   route drew one net of the slice's tree 50% longer (run eco-slice-3).
+   Detailed routing cannot continue a routed database: with the unchanged
+   wires kept it reported 157,060 markers at 30% of its first pass in the
+   slice, and with the clock wires alone kept it stopped with DRT-0206.
 8. Write ``6_final.odb``, ``.def`` and ``.v``, then extract with the updated
    rules into ``6_final.spef``.
-9. If setup, hold, slew or capacitance still fails, repair once more on the
-   extracted layout with a setup margin of 5 ps, and repeat steps 6 to 8.
+9. If setup, hold, slew or capacitance still fails, repair on the extracted
+   layout by resizing and pin swaps alone, with a setup margin of 5 ps, and
+   repeat steps 6 to 8, for at most three rounds (``ECO_ROUNDS``).
 
 ``eco/gds.sh`` streams the GDS as ``flow/gds.sh`` does.
 

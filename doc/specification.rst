@@ -925,6 +925,13 @@ until the branch's mean arrival is within 11 ps of it. The slice pins leave the 
 level before the taps for this reason: the slice insertion delay is longer than a local tree,
 and the earlier the pins are clocked, the shorter the whole insertion.
 
+Two kinds of sink are moved after the tree is built. Flops that the tree builder hung on a
+net above the leaves are clocked a whole leaf early, so each joins the leaf net nearest to it.
+The buffer of each partial-sum memory clock pin hangs from the leaf net nearest to it or from
+the net above that leaf, whichever the placement estimate puts nearer the target. From the leaf
+net alone, with the pin's 25 fF and up to 63 um of wire, the memories were clocked 27 to 38 ps
+after the latest register of the top (run top-signoff-4).
+
 The 100 ps of skew allowed across the hierarchy is shared out as 45 ps inside a slice, 35 ps
 inside the top, and 20 ps for the mismatch between the top's mean and the slices' mean, which
 the balance sets at SS and which moves at FF as the ratio of wire to cell delay differs between

@@ -31,3 +31,6 @@ top-signoff-4,nickeline_dcn,sign-off (FAIL: 7 slew pins),5.0,0.0,2.9,0,0,6062.9,
 eco-slice-2,dcn_slice,ECO round 2 routed (timing missed),-83.8,-4421.4,-10.5,0,0,,
 eco-slice-3,dcn_slice,ECO round 1 routed (clock rerouted; stopped),-100.7,-7036.2,-54.2,0,0,,
 eco-slice-4,dcn_slice,ECO round 1 router stopped (DRT-0206 on kept clock wires),,,,0,,,
+top-route-5,nickeline_dcn,6_final (GDS; 1 short left by the router),5.1,0.0,3.4,0,1,,
+eco-slice-5,dcn_slice,ECO round 1 routed; round 2 stopped (EST-0104),-98.1,-4658.6,-10.5,0,0,,
+top-signoff-5,nickeline_dcn,sign-off (FAIL: 1 short),5.1,0.0,3.4,0,1,6071.5,44775

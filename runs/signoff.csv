@@ -15,16 +15,16 @@ dcn_slice,timed_endpoints,13836
 dcn_slice,wire_length_um,228343
 nickeline_dcn,bench_cycles,8399
 nickeline_dcn,bench_taps_per_cycle,1
-nickeline_dcn,cell_area_um2,6062.93
+nickeline_dcn,cell_area_um2,6071.49
 nickeline_dcn,core_area_um2,70837.9
 nickeline_dcn,die_area_um2,71466.1
 nickeline_dcn,excepted_endpoints,758
 nickeline_dcn,exceptions,14
-nickeline_dcn,hold_slack_ns,0.002941
+nickeline_dcn,hold_slack_ns,0.003408
 nickeline_dcn,max_delays_ns,0.937
 nickeline_dcn,period_ns,0.937
-nickeline_dcn,power_mw,425.114
-nickeline_dcn,setup_slack_ns,0.005004
+nickeline_dcn,power_mw,425.12
+nickeline_dcn,setup_slack_ns,0.005141
 nickeline_dcn,synth_cells,37147
 nickeline_dcn,timed_endpoints,21693
-nickeline_dcn,wire_length_um,432536
+nickeline_dcn,wire_length_um,430952
