@@ -46,6 +46,9 @@ the 1,160 nets of every cell within 5 um::
 
     [ERROR DRT-1231] Pin u_feature_in.lane_data\[41\]$_DFFE_PP_/SI does not have access point
 
-A third attempt also took the nets of that flop when the error came, and the router ran on, but
-it still had 150 markers after its fifth pass on the routed database when this record was
-written. The committed flow therefore keeps the short, and top-signoff-5 judges it.
+A third attempt also took the nets of that flop when the error came. The router then ran, but
+ended its 30 passes with 150 markers, from 318 at its first::
+
+    Error: repair_route.tcl, 6 150 router markers left after routing the marker nets again
+
+The committed flow therefore keeps the short, and top-signoff-5 judges it.

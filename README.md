@@ -82,7 +82,7 @@ Closed on the installed kit: every check of the slice; at the top, setup and hol
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- One short on M6 at the top, between two nets in the west column, which the router kept from its 12th pass on (top-route-5). It fails sign-off's routing and LVS checks. Routing the two nets again on the routed database stopped with DRT-1231 on a flop pin 40 um away. Next: take that flop's nets as well when the router reports a pin without access point, which a run had started but not finished.
+- One short on M6 at the top, between two nets in the west column, which the router kept from its 12th pass on (top-route-5). It fails sign-off's routing and LVS checks. Routing the two nets again on the routed database stopped with DRT-1231 on a flop pin 40 um away, and with that flop's nets taken as well the router ended its 30 passes with 150 markers (`runs/top-route-5.rst`). Next: read the short's neighbourhood in the layout (a west port's input buffer and a hold buffer beside an OA21 whose net climbs 19 um north), and keep the cells there apart at placement, or route the top again from its global route with the two nets on other layers.
 - The kit-update ECO. The slice's ECO replaces all 4,639 banned instances with 0.46% of instances changed beyond them and routes clean, but reads -98.1 ps of setup at SS after its first round, in the new routes of the weight broadcast nets, and its second round stopped with EST-0104 (`runs/eco-slice-2.rst` to `runs/eco-slice-5.rst`). The top's ECO has not been run. No level is signed off on the updated kit, and the ECO views of `make handoff` do not exist, so there is no release yet. Next: give every net whose pins did not change its frozen guides back, as the clock nets already get, and read the extracted parasitics into the later repairs in a session of their own.
 - `make signoff` has not been run from a clean checkout; the figures above come from the stage runs named beside them.
 
