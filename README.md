@@ -57,7 +57,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 passed, 0 failed) with eight cores at commit `0eb52bb`, in 12 min 29 s of step time.
+On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 passed, 0 failed) with eight cores at commit `ea12d16`, in 12 min 34 s of step time.
 
 | Target | What it does |
 |---|---|
