@@ -41,25 +41,26 @@ them.
 ====================================  ===  =====  =========  =====  =====  ====================
 Ports                                 Dir  Width  Clock      Edge   Layer  Position (um)
 ====================================  ===  =====  =========  =====  =====  ====================
-feat_valid, feat_data                 in   257    core_clk   west   M4     y 32.604, 32.796 to
-                                                                           57.276
-feat_ready                            out  1      core_clk   west   M4     y 32.700
-desc_valid, desc_data                 in   257    core_clk   west   M4     y 118.332, 118.524 to
-                                                                           143.004
-desc_ready                            out  1      core_clk   west   M4     y 118.428
-res_valid, res_data                   out  33     core_clk   east   M4     y 87.324 to 90.396
-core_clk                              in   1                 north  M5     x 203.580
-core_rst_n                            in   1      async      north  M5     x 203.676
-scan_en, test_mode                    in   2      static     north  M5     x 212.316, 212.412
-scan_in                               in   20     per chain  north  M5     x 212.508 to 214.332
-scan_out                              out  20     per chain  north  M5     x 214.428 to 216.252
-hclk, hresetn                         in   2                 north  M5     x 290.844, 290.940
-hsel, haddr, htrans, hwrite, hsize,   in   52     hclk       north  M5     x 291.036 to 295.932
+feat_valid, feat_data                 in   257    core_clk   west   M4     y 8.220, 8.796 to
+                                                                           82.236
+feat_ready                            out  1      core_clk   west   M4     y 8.508
+desc_valid, desc_data                 in   257    core_clk   west   M4     y 93.756, 94.332 to
+                                                                           167.772
+desc_ready                            out  1      core_clk   west   M4     y 94.044
+res_valid, res_data                   out  33     core_clk   east   M4     y 87.420 to 96.636
+core_clk                              in   1                 north  M5     x 203.196
+core_rst_n                            in   1      async      north  M5     x 203.484
+scan_en, test_mode                    in   2      static     north  M5     x 219.612, 219.900
+scan_in                               in   20     per chain  north  M5     x 220.188 to 225.660
+scan_out                              out  20     per chain  north  M5     x 225.948 to 231.420
+hclk, hresetn                         in   2                 north  M5     x 312.348, 312.636
+hsel, haddr, htrans, hwrite, hsize,   in   52     hclk       north  M5     x 312.924 to 327.612
 hready, hwdata
-hrdata, hreadyout, hresp              out  34     hclk       north  M5     x 296.028 to 299.196
+hrdata, hreadyout, hresp              out  34     hclk       north  M5     x 327.900 to 337.404
 ====================================  ===  =====  =========  =====  =====  ====================
 
-Within a group the pins stand 0.096 um apart in bit order.
+Within a group the pins stand 0.288 um apart in bit order, the highest bit
+nearest the group's valid pin.
 
 Clocks
 ======
@@ -68,8 +69,8 @@ Clocks
 Clock             Period (func)  Period       Uncertainty, setup    Entry
                                  (shift)      and hold
 ================  =============  ===========  ====================  ==========
-``core_clk``      0.937 ns       10 ns        30 ps, 10 ps          x 203.580
-``hclk``          2.5 ns         10 ns        75 ps, 10 ps          x 290.844
+``core_clk``      0.937 ns       10 ns        30 ps, 10 ps          x 203.196
+``hclk``          2.5 ns         10 ns        75 ps, 10 ps          x 312.348
 ================  =============  ===========  ====================  ==========
 
 The two clocks are asynchronous. A signal between them inside the macro

@@ -73,4 +73,7 @@ set_io_pin_constraint -region top:[expr {$middle - 4}]-[expr {$middle + 4}] -gro
   -pin_names {core_clk core_rst_n}
 set_io_pin_constraint -region top:[expr {$middle + 8}]-[expr {$middle + 40}] -group -order \
   -pin_names {scan_en test_mode scan_in[*] scan_out[*]}
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Each west group spreads over its half of the edge, one pin every six M4 tracks (0.288 um).
+# At two tracks the 516 west pins filled 52 um of the 175 um edge, and the router's one
+# short of top-route-5 lay inside that field.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 6 -min_distance_in_tracks
