@@ -109,7 +109,7 @@ top's frozen database. The steps are:
 
 1. Extract the frozen layout with the updated rules and record setup at SS
    and hold at FF (``eco_start.figures``).
-2. Remove the fill and start the incremental global route.
+2. Remove the fill.
 3. Resize every banned flop to its family's successor, which has the same
    pins, with ``swapMaster``.
 4. Replace every banned logic cell by allowed gates of the same function and
@@ -124,19 +124,23 @@ top's frozen database. The steps are:
 6. Lock every cell that is unchanged since the start, legalize, repair setup
    once more by resizing alone with the cells in their rows, legalize again,
    and unlock.
-7. Remove every signal wire, finish the incremental global route, place the
-   fill, and route every net again as the flow does, with a new global route
-   and at most 30 router passes. Clock nets between unchanged cells get
-   their frozen guides back before the router runs, since the new global
-   route drew one net of the slice's tree 50% longer (run eco-slice-3).
-   Detailed routing cannot continue a routed database: with the unchanged
-   wires kept it reported 157,060 markers at 30% of its first pass in the
-   slice, and with the clock wires alone kept it stopped with DRT-0206.
+7. Remove every signal wire, place the fill, and route again as the flow does, with a new global route and at
+   most 30 router passes. Only the nets with a changed cell or pin keep the
+   new guides. Every other net gets back the guides it had at the round's
+   start, since the new global route drew one net of the slice's tree 50%
+   longer (run eco-slice-3) and the weight broadcast up to twice as long
+   (run eco-slice-5). Detailed routing cannot continue a routed database:
+   with the unchanged wires kept it reported 157,060 markers at 30% of its
+   first pass in the slice, and with the clock wires alone kept it stopped
+   with DRT-0206.
 8. Write ``6_final.odb``, ``.def`` and ``.v``, then extract with the updated
    rules into ``6_final.spef``.
-9. If setup, hold, slew or capacitance still fails, repair on the extracted
-   layout by resizing and pin swaps alone, with a setup margin of 5 ps, and
-   repeat steps 6 to 8, for at most three rounds (``ECO_ROUNDS``).
+9. If setup, hold, slew or capacitance still fails, a new session reads that
+   database and its parasitics, repairs by resizing and pin swaps alone with
+   a setup margin of 5 ps, and repeats steps 6 to 8. There are at most three
+   rounds (``ECO_ROUNDS``), each in a session of its own, because a repair on
+   extracted parasitics in the session that had estimated them from
+   placement stopped with EST-0104 (run eco-slice-5).
 
 ``eco/gds.sh`` streams the GDS as ``flow/gds.sh`` does.
 

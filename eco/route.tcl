@@ -32,13 +32,41 @@ proc repair_changes {start_cells setup_margin source} {
   global_connect
 }
 
+# guides of every signal net, to route the unchanged ones again as they were
+proc net_guides {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} { dict set nets [$net getName] $guides }
+  }
+  return $nets
+}
+
+proc restore_guides {net guides} {
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach entry $guides {
+    lassign $entry layer via_layer box congested term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+}
+
 # legal rows with the cells of the round's start locked, then a new route
 # Detailed routing does not take up the routed database where it left off: kept wires next to
 # the changed ones gave 157,060 markers at 30% of its first pass in the slice. Guides kept from
 # the incremental global route, with every wire gone, started the router at 15,438 markers and
-# left 5 after 41 passes and four hours (eco-slice-1). So every signal wire goes and the nets are
-# routed as the flow routes them: a new global route with the flow's settings, then the router.
-proc route_changes {round_cells round_nets round} {
+# left 5 after 41 passes and four hours (eco-slice-1). So every signal wire goes, the changed nets
+# take the guides of a new global route with the flow's settings, and every other net takes its
+# guides from the round's start. From a new global route alone, the slice's weight broadcast and
+# one upper clock net came out up to twice as long as frozen (eco-slice-3), and kept wires broke
+# the router's connectivity check on five clock nets (eco-slice-4).
+proc route_changes {round_cells round_nets round_guides round} {
   global build_dir flavours signal_layers
   set block [ord::get_db_block]
   set locked [lock_unchanged $round_cells]
@@ -59,7 +87,9 @@ proc route_changes {round_cells round_nets round} {
   set reroute {}
   foreach net [nets_to_reroute $changed $round_nets] { dict set reroute [$net getName] 1 }
   puts "round $round: [dict size $reroute] nets with changed cells or pins"
-  global_route -end_incremental -congestion_report_file $build_dir/eco_congestion_$round.rpt
+
+  # No incremental global route: its guides were replaced by the full route below, and at the
+  # end of round 3 of eco-slice-6 it stopped with GRT-0116 on congestion.
 
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -73,33 +103,17 @@ proc route_changes {round_cells round_nets round} {
   set top_layer [lindex $signal_layers 1]
   set_global_routing_layer_adjustment M2-$top_layer 0.25
   set_macro_extension 2
-
-  # Clock nets between unchanged cells are routed again along their frozen guides. A new global
-  # route drew one upper net of the slice's tree 195 um long against 127 um, and clocked its leaf
-  # 130 ps after the next one (eco-slice-3). Kept wires instead broke the router's connectivity
-  # check on five clock nets (eco-slice-4).
-  set clock_guides {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    if {[llength $guides]} { dict set clock_guides [$net getName] $guides }
-  }
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion_full_$round.rpt -verbose
-  dict for {name guides} $clock_guides {
+
+  set kept 0
+  dict for {name guides} $round_guides {
+    if {[dict exists $reroute $name]} continue
     set net [$block findNet $name]
-    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-    foreach entry $guides {
-      lassign $entry layer via_layer box congested term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsConnectedToTerm $term
-      $guide setIsJumper $jumper
-    }
+    if {$net eq "NULL"} continue
+    restore_guides $net $guides
+    incr kept
   }
-  puts "round $round: [dict size $clock_guides] clock nets on their frozen guides"
+  puts "round $round: $kept nets on the guides of the round's start"
   detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
   if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
 }

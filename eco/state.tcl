@@ -97,7 +97,8 @@ proc check_abstract {name lef} {
   set handle [open $lef]
   set text [read $handle]
   close $handle
-  if {![regexp "MACRO $name\\s.*?SIZE (\\S+) BY (\\S+)" $text -> width height]} { error "$lef has no SIZE for $name" }
+  # Tcl takes the whole expression as non-greedy after a first '.*?', so the sizes are spelt out.
+  if {![regexp "MACRO $name\\s.*?SIZE (\[0-9.\]+) BY (\[0-9.\]+) " $text -> width height]} { error "$lef has no SIZE for $name" }
   if {round($width * $micron) != [$master getWidth] || round($height * $micron) != [$master getHeight]} {
     error "$lef gives $name $width x $height, the database [$master getWidth] x [$master getHeight]"
   }
@@ -110,8 +111,8 @@ proc check_abstract {name lef} {
     set lef_boxes {}
     set layer ""
     foreach line [split [string range $text $start $end] \n] {
-      if {[regexp {LAYER (\S+)} $line -> layer]} continue
-      if {[regexp {RECT (\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+      if {[regexp {LAYER\s+(\S+)} $line -> layer]} continue
+      if {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
         lappend lef_boxes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $micron)} }]]
       }
     }

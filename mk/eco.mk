@@ -9,6 +9,9 @@ KIT_SOURCES = $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
   $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib*)) $(sort $(wildcard $(KIT_PLATFORM)/lef/asap7sc7p5t_*.lef))
 KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl
+ECO_ROUNDS ?= 3
+# one session a round
+RUN_ECO_ROUNDS = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do ECO_ROUND=$$round $(RUN_ECO_OPENROAD) eco/eco.tcl || exit 1; done'
 ECO_CHANGES_DIR = build/eco
 
 .PHONY: kit-update eco-replace-test eco-slice eco-top signoff-eco-slice signoff-eco-top eco-changes eco-changes-slice eco-changes-top
@@ -23,7 +26,7 @@ eco-replace-test: kit-update
 # slice: ECO, GDS and the views for the top, one corner a session
 eco-slice: kit-update final-slice
 	LEVEL=dcn_slice $(STAGE) build/dcn_slice_eco/6_final.odb $(ECO_FILES) $(dcn_slice_FILES) $(dcn_slice_SDC) \
-	  $(KIT_FILES) build/dcn_slice/6_final.odb -- $(RUN_ECO_OPENROAD) eco/eco.tcl
+	  $(KIT_FILES) build/dcn_slice/6_final.odb -- $(RUN_ECO_ROUNDS)
 	$(STAGE) build/dcn_slice_eco/6_final.gds eco/gds.sh build/dcn_slice_eco/6_final.def -- eco/gds.sh dcn_slice build/dcn_slice_eco
 	for corner in slow typical fast; do \
 	  CORNER=$$corner LEVEL=dcn_slice $(STAGE) build/dcn_slice_eco/dcn_slice_$$corner.lib eco/abstract.tcl $(dcn_slice_FILES) \
@@ -36,7 +39,7 @@ ECO_SLICE_VIEWS = build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/dcn_slic
 
 eco-top: eco-slice final-top
 	LEVEL=nickeline_dcn $(STAGE) build/nickeline_dcn_eco/6_final.odb $(ECO_FILES) $(nickeline_dcn_FILES) \
-	  $(nickeline_dcn_SDC) $(KIT_FILES) $(ECO_SLICE_VIEWS) build/nickeline_dcn/6_final.odb -- $(RUN_ECO_OPENROAD) eco/eco.tcl
+	  $(nickeline_dcn_SDC) $(KIT_FILES) $(ECO_SLICE_VIEWS) build/nickeline_dcn/6_final.odb -- $(RUN_ECO_ROUNDS)
 	$(STAGE) build/nickeline_dcn_eco/6_final.gds eco/gds.sh build/nickeline_dcn_eco/6_final.def \
 	  build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds \
 	  -- eco/gds.sh nickeline_dcn build/nickeline_dcn_eco build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds

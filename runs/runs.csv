@@ -34,3 +34,9 @@ eco-slice-4,dcn_slice,ECO round 1 router stopped (DRT-0206 on kept clock wires),
 top-route-5,nickeline_dcn,6_final (GDS; 1 short left by the router),5.1,0.0,3.4,0,1,,
 eco-slice-5,dcn_slice,ECO round 1 routed; round 2 stopped (EST-0104),-98.1,-4658.6,-10.5,0,0,,
 top-signoff-5,nickeline_dcn,sign-off (FAIL: 1 short),5.1,0.0,3.4,0,1,6071.5,44775
+slice-route-3,dcn_slice,6_final (GDS; rebuilt from an empty build folder),5.5,0.0,5.5,0,0,3851.1,28595
+slice-signoff-4,dcn_slice,sign-off (PASS),5.5,0.0,5.5,0,0,3851.1,28595
+top-route-6,nickeline_dcn,6_final (GDS; west pins spread),5.1,0.0,3.1,0,0,6075.7,44709
+top-signoff-6,nickeline_dcn,sign-off (FAIL: stale pending rows only),5.1,0.0,3.1,0,0,6075.7,44709
+top-signoff-7,nickeline_dcn,sign-off (PASS),5.1,0.0,3.1,0,0,6075.7,44709
+eco-slice-6,dcn_slice,ECO round 2 routed; round 3 stopped (GRT-0116),-81.1,-712.4,5.1,0,0,,
