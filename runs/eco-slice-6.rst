@@ -33,6 +33,19 @@ Its guides were replaced by the full global route in any case, so the ECO no lon
 The database of round 2 stands, with its GDS and views written by the commands of
 ``make eco-slice``, and the top's ECO reads those.
 
+``signoff run signoff/dcn_slice_eco.toml -j 4`` on that database (eco-slice-6 sign-off) failed on
+setup alone among the design's checks, with 48 of 6,837 endpoints missing::
+
+    fail setup/func/SS: -0.081118 ns (at least 0), u_vector_store/vector[45]$_DFF_P_/QN to
+         u_mac_array/g_channel[1].middle_q[50]$_DFF_P_/D; 48 of 6837 endpoints miss, by 0.7124 ns in all
+    SIGNOFF FAIL dcn_slice_eco (not signed off): 28 passed; failed: slack, record
+
+Hold, slew, the frozen outline and pins, routing, DRC, LVS, the drop, equivalence and the gate
+simulations passed. ``record`` fails because ``runs/signoff.csv`` has no row for this
+configuration yet, which a passing run with ``--record`` will write. ``make eco-changes``'s
+script counts no banned cell left and 331 instances changed beyond the 6,609 replacing cells
+(1.10%), against 8% allowed.
+
 =====================  ============  ============  ============  ============
 figure                 frozen, kit   eco-slice-5   eco-slice-6   eco-slice-6
                                      round 1       round 1       round 2
@@ -44,6 +57,12 @@ router markers         0             0             0             0
 changed beyond banned  -             0.46%         0.46%         1.10%
 =====================  ============  ============  ============  ============
 
-Not done: routing the changed nets of the MAC array without detours. A global route that
-favours critical nets (``-critical_nets_percentage 30``) drew the rerouted nets 0.1% shorter in
-all, no real change, in a probe that stopped at the global route.
+Not done: routing the changed nets of the MAC array without detours. Giving each changed net its
+frozen guides beside the new ones, so that the router could take the old path, stopped the
+router before its first pass::
+
+    [ERROR DRT-0229] genGuides_split split_indices is empty on M2.
+
+A global route that favours critical nets (``-critical_nets_percentage 30``) drew the rerouted
+nets 0.1% shorter in all, no real change, in a probe that stopped at the global route. Both
+trials ran outside the committed scripts.
