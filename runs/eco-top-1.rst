@@ -1,0 +1,39 @@
+eco-top-1: the top's first ECO on the updated kit
+=================================================
+
+The top's ECO ran for the first time, with ``ECO_ROUNDS=2`` and 8 threads, on the frozen
+database of top-route-6 and the slice's ECO views of eco-slice-6. It was started by the command
+line of ``make eco-top``, since the slice's ECO stage had stopped in its third round (GRT-0116)
+and make would have run it again.
+
+The first start stopped in the check of the slice's ECO abstract, which had never run before.
+Tcl takes a whole expression as non-greedy once its first quantifier is ``.*?``, so the size
+was read as 82.08 x 1 um; and the pin rectangles, written with two spaces in the LEF, matched
+no pattern, so all 201 pins read as moved::
+
+    Error: eco.tcl, 42 build/dcn_slice_eco/dcn_slice.lef gives dcn_slice 82.08 x 1, the database 82080 x 144180
+    Error: eco.tcl, 42 201 pins of dcn_slice differ from the frozen abstract
+
+With both patterns corrected the check passed (``size and 201 pins as in the frozen
+database``), and the ECO went on. On the updated kit the frozen top read -18.1 ps of setup at SS.
+It resized 5,088 banned flops and replaced 1,770 banned logic cells by 3,550 gates, 890
+majority cells taking the fast form. The router was clean after its seventh pass.
+
+=====================  ============  ============
+figure                 frozen, kit   round 1
+=====================  ============  ============
+setup at SS            -18.1 ps      -31.5 ps
+TNS at SS              -132.2 ps     -1,651.0 ps
+hold at FF             +2.9 ps       +8.6 ps
+router markers         0             0
+changed beyond banned  -             171 (0.36%)
+=====================  ============  ============
+
+After round 1 the worst paths run through the requantizer's multiplier, from
+``u_requantize.digit_one_q`` to ``u_requantize.partial_q``, launched at 438.0 ps and captured at
+367.4 ps, across eight replacement and repair buffers and the fast forms of two majority cells::
+
+    438.0 ^ u_requantize.digit_one_q[2]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+    920.4 ^ _36380__ban_2/Y (NAND2x1_ASAP7_75t_SL)
+   1302.9 ^ u_requantize.partial_q[276]$_DFF_P_/D (SDFHx2_ASAP7_75t_L)
+    -31.5   slack (VIOLATED)
