@@ -109,7 +109,7 @@ top's frozen database. The steps are:
 
 1. Extract the frozen layout with the updated rules and record setup at SS
    and hold at FF (``eco_start.figures``).
-2. Remove the fill.
+2. Remove the fill and start the incremental global route.
 3. Resize every banned flop to its family's successor, which has the same
    pins, with ``swapMaster``.
 4. Replace every banned logic cell by allowed gates of the same function and
@@ -124,8 +124,10 @@ top's frozen database. The steps are:
 6. Lock every cell that is unchanged since the start, legalize, repair setup
    once more by resizing alone with the cells in their rows, legalize again,
    and unlock.
-7. Remove every signal wire, place the fill, and route again as the flow does, with a new global route and at
-   most 30 router passes. Only the nets with a changed cell or pin keep the
+7. Remove every signal wire, finish the incremental global route (congestion
+   is allowed there, since its guides are replaced), place the fill, and
+   route again as the flow does, with a new global route and at most 30
+   router passes. Only the nets with a changed cell or pin keep the
    new guides. Every other net gets back the guides it had at the round's
    start, since the new global route drew one net of the slice's tree 50%
    longer (run eco-slice-3) and the weight broadcast up to twice as long

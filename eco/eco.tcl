@@ -66,6 +66,7 @@ if {$round == 1} {
   set round_cells $start_cells
   set round_nets [net_state]
   set round_guides [net_guides]
+  global_route -start_incremental
 
   # banned flops take the next drive of their family
   set flops {}
@@ -105,6 +106,7 @@ if {$round == 1} {
   set round_cells [cell_state]
   set round_nets [net_state]
   set round_guides [net_guides]
+  global_route -start_incremental
   repair_changes $start_cells 5 extracted
 }
 

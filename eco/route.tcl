@@ -88,8 +88,11 @@ proc route_changes {round_cells round_nets round_guides round} {
   foreach net [nets_to_reroute $changed $round_nets] { dict set reroute [$net getName] 1 }
   puts "round $round: [dict size $reroute] nets with changed cells or pins"
 
-  # No incremental global route: its guides were replaced by the full route below, and at the
-  # end of round 3 of eco-slice-6 it stopped with GRT-0116 on congestion.
+  # The incremental global route stays open through the repair, since a cell swap without it
+  # crashed in the global router's callback (eco-top-1, round 2). Its guides give way to the
+  # full route below, so congestion at its end is no error; it stopped round 3 of eco-slice-6
+  # with GRT-0116.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco_congestion_$round.rpt
 
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
