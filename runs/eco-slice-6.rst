@@ -29,7 +29,8 @@ Round 3 stopped at the end of the incremental global route that each round still
 
     [ERROR GRT-0116] Global routing finished with congestion.
 
-Its guides were replaced by the full global route in any case, so the ECO no longer runs it.
+Its guides were replaced by the full global route in any case, so its end now allows
+congestion. Leaving it out instead crashed the top's second round (eco-top-1).
 The database of round 2 stands, with its GDS and views written by the commands of
 ``make eco-slice``, and the top's ECO reads those.
 

@@ -37,3 +37,38 @@ After round 1 the worst paths run through the requantizer's multiplier, from
     920.4 ^ _36380__ban_2/Y (NAND2x1_ASAP7_75t_SL)
    1302.9 ^ u_requantize.partial_q[276]$_DFF_P_/D (SDFHx2_ASAP7_75t_L)
     -31.5   slack (VIOLATED)
+
+Round 2 crashed at the first cell swap of its repair on the extracted layout::
+
+    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -31.527 |    -4977.6 |    -1651.0 |    173 | u_requantize.partial_q\[276\]$_DFF_P_/D
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+The ECO scripts of this run no longer opened an incremental global route (see eco-slice-6). In
+a short trial on the slice's round-2 database the same repair crashed the same way without the
+incremental global route, and ran with it, ending it with congestion allowed. The ECO now does
+so. The database of round 1 stands; round 2 was not run again.
+
+Sign-off of round 1
+-------------------
+
+``signoff run signoff/nickeline_dcn_eco.toml -j 8`` on the database and GDS of round 1 (the GDS
+written by ``eco/gds.sh`` as ``make eco-top`` does)::
+
+    SIGNOFF FAIL nickeline_dcn_eco (not signed off): 26 passed; failed: macros, slack, electrical, levels, record
+
+- ``slack``: setup -31.5 ps at SS, 142 of 10,758 endpoints, TNS -1.651 ns. Hold passes.
+- ``electrical``: 5 slew pins over 0.32 ns at SS in both modes, worst ``place7691/Y`` at
+  0.3293 ns, the repair buffers that the round's repair on the placement estimate sized.
+- ``macros``: the slice's ECO LEF differs from the abstract held in the top's database in 12
+  items, all obstructions (the threshold implant layers among them), since the slice's ECO
+  changed its cells' flavours. The ECO keeps the frozen abstract in the database and checks
+  only its size and pins. It must take the obstructions of the ECO view as well.
+- ``levels``: the slice's ECO sign-off fails (eco-slice-6). ``record``: no row in
+  ``runs/signoff.csv`` for this configuration yet.
+
+DRC, LVS, routing, the frozen outline and pins, the drop, equivalence, every simulation,
+coverage and mutants passed. The change count of ``make eco-changes`` finds no banned cell left
+and 171 instances changed beyond the 8,638 replacing cells (0.36%).

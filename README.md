@@ -82,7 +82,7 @@ Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-sig
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The kit-update ECO of the slice. It replaces every banned instance with 1.10% of instances changed beyond them and routes clean, but reads -81.1 ps of setup at SS after its second round (eco-slice-6). Nets on a replacement take new global routes, and in the MAC array some of them detour: the carry net `u_mac_array/_10299_` grew from 44.4 um to 122.7 um of wire, and its new NAND2 driver reads 264 ps of slew. The third round stopped with GRT-0116 at the end of an incremental global route, which the ECO no longer runs (`runs/eco-slice-6.rst`).
+- The kit-update ECO of the slice. It replaces every banned instance with 1.10% of instances changed beyond them and routes clean, but reads -81.1 ps of setup at SS after its second round (eco-slice-6). Nets on a replacement take new global routes, and in the MAC array some of them detour: the carry net `u_mac_array/_10299_` grew from 44.4 um to 122.7 um of wire, and its new NAND2 driver reads 264 ps of slew. The third round stopped with GRT-0116 at the end of an incremental global route, whose end now allows congestion (`runs/eco-slice-6.rst`).
 - The kit-update ECO of the top, which ran for the first time on the slice's ECO views of eco-slice-6. After its first round it reads -31.5 ps of setup at SS in the requantizer's multiplier, with hold met and 0.36% of instances changed beyond the replacements (`runs/eco-top-1.rst`). No level is signed off on the updated kit, and the ECO views of `make handoff` are not signed off, so there is no release yet.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
