@@ -61,3 +61,16 @@ The flat hold at FF of 0.3 ps is the thinnest margin of the design. The hierarch
 19 ps at SS, with the latest sink a partial-sum memory clock pin at 463.0 ps. The steps ran as
 separate make targets, not as one ``make signoff``, whose later steps (the ECO of both levels)
 were not run to the end here.
+
+Setup slack at SS by path class on the top's ``6_final`` of top-route-6, from
+``flow/path_classes.tcl`` (the slice's classes are in ``runs/slice-route-2.rst`` and are
+unchanged in slice-route-3)::
+
+    requantizer                           5.1 ps  u_requantize.digit_two_q[4]$_DFF_P_/QN -> u_requantize.partial_q[358]$_DFF_P_/D
+    slice sum                            76.8 ps  u_slice_sum.receive_data[97]$_DFF_P_/QN -> u_slice_sum.slice_sum_data[38]$_DFF_P_/D
+    tap accumulate                       56.8 ps  u_tap_accumulate.restart$_SDFFE_PN1P_/QN -> u_tap_accumulate.acc_data[74]$_DFFE_PP_/D
+    pass add                             37.8 ps  u_partial_sum.tap_sum[50]$_DFFE_PP_/QN -> u_partial_sum.pass_data[77]$_DFF_P_/D
+    broadcast (to the slices)            27.5 ps  scan_en -> u_slice3/scan_en
+
+The multiplier classes of both levels close with about 5 ps, not the 40 ps that the
+specification aims at for the kit update, and it is there that both ECOs miss.
