@@ -72,3 +72,23 @@ written by ``eco/gds.sh`` as ``make eco-top`` does)::
 DRC, LVS, routing, the frozen outline and pins, the drop, equivalence, every simulation,
 coverage and mutants passed. The change count of ``make eco-changes`` finds no banned cell left
 and 171 instances changed beyond the 8,638 replacing cells (0.36%).
+
+Round 2 again
+-------------
+
+Round 2 ran again in a session of its own, with the incremental global route back in the ECO
+(commit ``969ecc1``), on a copy of round 1's database and parasitics in a folder of its own, so
+that the signed-off round 1 stayed in place. Its repair on the extracted layout resized 254
+cells (187 threshold swaps) and swapped pins on 77, and the router was clean after its seventh
+pass. The worst path is still in the requantizer (``u_requantize.digit_two_q[3]`` to
+``u_requantize.partial_q[16]``). This round has not been signed off.
+
+=====================  ============  ============  ============
+figure                 frozen, kit   round 1       round 2
+=====================  ============  ============  ============
+setup at SS            -18.1 ps      -31.5 ps      -27.9 ps
+TNS at SS              -132.2 ps     -1,651.0 ps   -217.6 ps
+hold at FF             +2.9 ps       +8.6 ps       +6.4 ps
+router markers         0             0             0
+changed beyond banned  -             171 (0.36%)   311 (0.65%)
+=====================  ============  ============  ============

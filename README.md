@@ -25,7 +25,7 @@ Both levels are **signed off** on the installed kit (slice-signoff-4 and top-sig
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | `runs/coverage.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst` |
 | Scan | 20 chains, shift through every one | 20 chains of 405 to 1,556 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-3 and top-route-6 |
-| Kit update ECO | no banned instance, at most 8% changed | slice: no banned instance left, 1.10% changed beyond the replacements, sign-off fails on setup (-81.1 ps at SS) and on the run record that a passing run writes (open); top: setup -31.5 ps at SS after its first round, 0.36% changed (open) | `runs/eco-slice-6.rst`, `runs/eco-top-1.rst` |
+| Kit update ECO | no banned instance, at most 8% changed | slice: no banned instance left, 1.10% changed beyond the replacements, sign-off fails on setup (-81.1 ps at SS) and on the run record that a passing run writes (open); top: setup -27.9 ps at SS after its second round, 0.65% changed (open) | `runs/eco-slice-6.rst`, `runs/eco-top-1.rst` |
 
 The top holds 37,147 cells after synthesis against the 17,000 estimated, mostly in the four parallel 32 x 16 requantizing multipliers (`runs/synthesis.rst`). Its logic is mapped by ABC as synthesis wrote it, without the stock script's restructuring, which had turned its prefix adders into carry chains (top-route-3).
 
@@ -83,6 +83,6 @@ Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-sig
 Open, each in `signoff/pending` with its figure and cause:
 
 - The kit-update ECO of the slice. It replaces every banned instance with 1.10% of instances changed beyond them and routes clean, but reads -81.1 ps of setup at SS after its second round (eco-slice-6). Nets on a replacement take new global routes, and in the MAC array some of them detour: the carry net `u_mac_array/_10299_` grew from 44.4 um to 122.7 um of wire, and its new NAND2 driver reads 264 ps of slew. The third round stopped with GRT-0116 at the end of an incremental global route, whose end now allows congestion (`runs/eco-slice-6.rst`).
-- The kit-update ECO of the top, which ran for the first time on the slice's ECO views of eco-slice-6. After its first round it reads -31.5 ps of setup at SS in the requantizer's multiplier, with hold met and 0.36% of instances changed beyond the replacements (`runs/eco-top-1.rst`). No level is signed off on the updated kit, and the ECO views of `make handoff` are not signed off, so there is no release yet.
+- The kit-update ECO of the top, which ran for the first time on the slice's ECO views of eco-slice-6. After its second round it reads -27.9 ps of setup at SS in the requantizer's multiplier, with hold met, routing clean and 0.65% of instances changed beyond the replacements. Its first round was signed off and failed on setup, five slew pins and the slice abstract's obstructions, which the top's database keeps from the frozen slice (`runs/eco-top-1.rst`). No level is signed off on the updated kit, and the ECO views of `make handoff` are not signed off, so there is no release yet.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
