@@ -37,6 +37,10 @@ foreach corner {slow fast} {
 }
 read_db [expr {$round == 1 ? $start_db : "$build_dir/6_final.odb"}]
 set block [ord::get_db_block]
+if {$round == 1} {
+  set frozen_bbox [$block getBBox]
+  set start_bbox [list [$frozen_bbox xMin] [$frozen_bbox yMin] [$frozen_bbox xMax] [$frozen_bbox yMax]]
+}
 if {[info exists block_views]} {
   foreach {name lef lib} $block_views { check_abstract $name $lef }
 }
@@ -62,6 +66,7 @@ if {$round == 1} {
   set start_cells [cell_state]
   set handle [open $build_dir/eco_start_cells.tcl w]
   puts $handle [list set start_cells $start_cells]
+  puts $handle [list set start_bbox $start_bbox]
   close $handle
   set round_cells $start_cells
   set round_nets [net_state]
@@ -107,7 +112,9 @@ if {$round == 1} {
   set round_nets [net_state]
   set round_guides [net_guides]
   global_route -start_incremental
-  repair_changes $start_cells 5 extracted
+  # A round's new routes took 26 ps back from the slack that its repair reached (round 3 of
+  # eco-slice-7, +5.0 ps estimated, -21.0 ps extracted), so the margin covers that.
+  repair_changes $start_cells 30 extracted
 }
 
 route_changes $round_cells $round_nets $round_guides $round

@@ -14,8 +14,10 @@ proc needs_repair {} {
 
 # Nets that the replacements or a repair create carry no extracted parasitics, and the repair
 # takes them for bare pins. Round 1 of eco-slice-2 repaired that way to +5 ps and extracted at
-# -234 ps. The first repair therefore times every net from placement, and later rounds, on the
-# extracted layout, only resize cells and swap pins, which creates no net.
+# -234 ps. The first repair therefore times every net from placement, and the timing repair of
+# later rounds, on the extracted layout, only resizes cells and swaps pins, which creates no net.
+# Their design repair still runs, since the added capacitance took five frozen nets of the top
+# past the slew limit that the placement estimate had met (eco-top-1).
 proc repair_changes {start_cells setup_margin source} {
   if {$source eq "placement"} {
     estimate_parasitics -placement
@@ -23,6 +25,8 @@ proc repair_changes {start_cells setup_margin source} {
     report_changes $start_cells repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning
   } else {
+    repair_design -slew_margin 5 -cap_margin 5
+    report_changes $start_cells repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal
   }
@@ -57,6 +61,73 @@ proc restore_guides {net guides} {
   }
 }
 
+# A net whose pins are those of the round's start, each still on one of its guides, keeps them.
+# A threshold swap or a resize in place then keeps the route that the repair was timed on. Round 2
+# of eco-slice-6 routed every net of its 325 resized cells anew, and its worst net, repaired on
+# the extracted detour of round 1, took a new detour of 122.7 um.
+proc guides_cover_pins {net round_nets round_guides} {
+  set name [$net getName]
+  if {![dict exists $round_guides $name] || ![dict exists $round_nets $name]} { return 0 }
+  if {[dict get $round_nets $name] ne [net_pins $net]} { return 0 }
+  set boxes [lmap guide [dict get $round_guides $name] { lindex $guide 2 }]
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set covered 0
+    foreach box $boxes {
+      if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} { return 0 }
+  }
+  return 1
+}
+
+# The frozen layout leaves a strip inside the die edge empty, and the abstract that the parent
+# holds obstructs only the area inside it. The ECO's router ran wires through that strip on M5
+# and M6 (eco-slice-6), so the ECO view's obstructions differed from the parent's copy. Routing
+# blockages keep the strip empty while the detailed router runs. The global router takes such a
+# strip for a blocked edge gcell and ended with overflow (eco-slice-7).
+proc edge_keepout {} {
+  global start_bbox signal_layers
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign $start_bbox x0 y0 x1 y1
+  set die [$block getDieArea]
+  set strips {}
+  if {$x0 > [$die xMin]} { lappend strips [list [$die xMin] [$die yMin] $x0 [$die yMax]] }
+  if {$y0 > [$die yMin]} { lappend strips [list [$die xMin] [$die yMin] [$die xMax] $y0] }
+  if {$x1 < [$die xMax]} { lappend strips [list $x1 [$die yMin] [$die xMax] [$die yMax]] }
+  if {$y1 < [$die yMax]} { lappend strips [list [$die xMin] $y1 [$die xMax] [$die yMax]] }
+  set obstructions {}
+  set blocking 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq [lindex $signal_layers 0]} { set blocking 1 }
+    if {$blocking} {
+      foreach strip $strips {
+        lassign [inset $strip [$layer getSpacing] $die] sx0 sy0 sx1 sy1
+        if {$sx1 > $sx0 && $sy1 > $sy0} { lappend obstructions [odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1] }
+      }
+    }
+    if {[$layer getName] eq [lindex $signal_layers 1]} break
+  }
+  puts "edge keep-out: [llength $strips] strips outside $start_bbox, [llength $obstructions] blockages"
+  return $obstructions
+}
+
+# A strip stops one spacing short of the frozen layout, since the router keeps that spacing from
+# a blockage (two markers against a flush strip on M5 in eco-slice-7).
+proc inset {strip spacing die} {
+  lassign $strip x0 y0 x1 y1
+  if {$x0 > [$die xMin]} { incr x0 $spacing }
+  if {$y0 > [$die yMin]} { incr y0 $spacing }
+  if {$x1 < [$die xMax]} { incr x1 -$spacing }
+  if {$y1 < [$die yMax]} { incr y1 -$spacing }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 # legal rows with the cells of the round's start locked, then a new route
 # Detailed routing does not take up the routed database where it left off: kept wires next to
 # the changed ones gave 157,060 markers at 30% of its first pass in the slice. Guides kept from
@@ -85,8 +156,15 @@ proc route_changes {round_cells round_nets round_guides round} {
   check_placement -verbose
   set changed [report_changes $round_cells "legalized, round $round"]
   set reroute {}
-  foreach net [nets_to_reroute $changed $round_nets] { dict set reroute [$net getName] 1 }
-  puts "round $round: [dict size $reroute] nets with changed cells or pins"
+  set in_place 0
+  foreach net [nets_to_reroute $changed $round_nets] {
+    if {[guides_cover_pins $net $round_nets $round_guides]} {
+      incr in_place
+      continue
+    }
+    dict set reroute [$net getName] 1
+  }
+  puts "round $round: [dict size $reroute] nets with changed cells or pins, $in_place more kept on their guides"
 
   # The incremental global route stays open through the repair, since a cell swap without it
   # crashed in the global router's callback (eco-top-1, round 2). Its guides give way to the
@@ -117,6 +195,8 @@ proc route_changes {round_cells round_nets round_guides round} {
     incr kept
   }
   puts "round $round: $kept nets on the guides of the round's start"
+  set keepout [edge_keepout]
   detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
   if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
+  foreach obstruction $keepout { odb::dbObstruction_destroy $obstruction }
 }

@@ -9,7 +9,7 @@ KIT_SOURCES = $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
   $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib*)) $(sort $(wildcard $(KIT_PLATFORM)/lef/asap7sc7p5t_*.lef))
 KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 4
 # one session a round
 RUN_ECO_ROUNDS = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do ECO_ROUND=$$round $(RUN_ECO_OPENROAD) eco/eco.tcl || exit 1; done'
 ECO_CHANGES_DIR = build/eco
