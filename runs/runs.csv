@@ -42,3 +42,5 @@ top-signoff-7,nickeline_dcn,sign-off (PASS),5.1,0.0,3.1,0,0,6075.7,44709
 eco-slice-6,dcn_slice,ECO round 2 routed; round 3 stopped (GRT-0116),-81.1,-712.4,5.1,0,0,,
 eco-top-1,nickeline_dcn,ECO round 1 routed,-31.5,-1651.0,8.6,0,0,,
 eco-top-1b,nickeline_dcn,ECO round 2 routed (run again),-27.9,-217.6,6.4,0,0,,
+eco-slice-7,dcn_slice,ECO round 1 routed with 2 markers; stopped in round 2,-64.1,-4157.4,-9.0,0,2,,
+eco-slice-7t,dcn_slice,ECO trial round 3 on eco-slice-6 routed,-21.0,-232.9,5.0,0,0,,
