@@ -22,10 +22,12 @@ proc repair_changes {start_cells setup_margin source} {
   if {$source eq "placement"} {
     estimate_parasitics -placement
     repair_design -slew_margin 5 -cap_margin 5
+    upsize_slew_drivers
     report_changes $start_cells repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning
   } else {
     repair_design -slew_margin 5 -cap_margin 5
+    upsize_slew_drivers
     report_changes $start_cells repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000 -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal
@@ -34,6 +36,22 @@ proc repair_changes {start_cells setup_margin source} {
   repair_timing -hold -hold_margin 3 -max_buffer_percent 2
   report_changes $start_cells repair_hold
   global_connect
+}
+
+# The top's buffers into the slices drive some 200 um of wire, and three of them stayed over the
+# slew limit after the design repair on the extracted layout (round 3 of eco-top-2). A buffer
+# that still drives a slew miss takes the drive of 6 in its place, which keeps its route.
+proc upsize_slew_drivers {} {
+  tee -quiet -variable report { report_check_types -max_slew -violators }
+  set block [ord::get_db_block]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/Y\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavour] || $drive >= 6} continue
+    puts "slew: $name [[$inst getMaster] getName] to BUFx6f_ASAP7_75t_$flavour"
+    replace_cell $name BUFx6f_ASAP7_75t_$flavour
+  }
 }
 
 # guides of every signal net, to route the unchanged ones again as they were
@@ -61,14 +79,20 @@ proc restore_guides {net guides} {
   }
 }
 
-# A net whose pins are those of the round's start, each still on one of its guides, keeps them.
-# A threshold swap or a resize in place then keeps the route that the repair was timed on. Round 2
-# of eco-slice-6 routed every net of its 325 resized cells anew, and its worst net, repaired on
-# the extracted detour of round 1, took a new detour of 122.7 um.
+proc pin_owners {pins} {
+  return [lsort [lmap pin $pins { regsub {/[^/]+$} $pin {} }]]
+}
+
+# A net that reaches the cells of the round's start, each pin still on one of its guides, keeps
+# them. A threshold swap, a pin swap or a resize in place then keeps the route that the repair
+# was timed on. Round 2 of eco-slice-6 routed every net of its 325 resized cells anew, and its
+# worst net, repaired on the extracted detour of round 1, took a new detour of 122.7 um. Pin
+# swaps on the loads of the slice's vector broadcast still sent those nets to new routes while
+# pin names were compared (eco-slice-8, -18.3 ps after a repair to +30 ps).
 proc guides_cover_pins {net round_nets round_guides} {
   set name [$net getName]
   if {![dict exists $round_guides $name] || ![dict exists $round_nets $name]} { return 0 }
-  if {[dict get $round_nets $name] ne [net_pins $net]} { return 0 }
+  if {[pin_owners [dict get $round_nets $name]] ne [pin_owners [net_pins $net]]} { return 0 }
   set boxes [lmap guide [dict get $round_guides $name] { lindex $guide 2 }]
   foreach iterm [$net getITerms] {
     set pin [$iterm getBBox]
