@@ -81,8 +81,8 @@ macro's ports. In ``shift`` mode both clocks run at 100 MHz.
 
 ``core_clk`` feeds the top level's tree, which is balanced against the trees
 of the four slices. Across both levels the register clocks spread over
-52.3 ps at SS and 48.7 ps at FF against a target of 100 ps (``make
-hierarchy-skew`` on the databases of top-signoff-5 and slice-signoff-3).
+71.2 ps at SS and 56.0 ps at FF against a target of 100 ps (``make
+hierarchy-skew`` on the sign-off runs top-signoff-7 and slice-signoff-4).
 
 The port budgets of the SDC are counted from the clock as it arrives at the
 register nearest the mean arrival of each clock (``at_mean_arrival``), not
@@ -183,17 +183,17 @@ at the typical supply of 0.7 V. The top level takes each slice as one
 current sink on its centre line, and the drop inside the slice comes on top
 of the top's.
 
-At top-signoff-4 the top level dropped at most 10.05 mV (1.44%), and at
-slice-signoff-3 the slice 2.69 mV (0.38%), so the two levels together stay
+At top-signoff-7 the top level dropped at most 10.05 mV (1.44%), and at
+slice-signoff-4 the slice 2.69 mV (0.38%), so the two levels together stay
 at 1.82% of the supply. The drop maps of VDD on M1 are
 ``runs/nickeline_dcn_ir_VDD.png`` and ``runs/dcn_slice_ir_VDD.png``.
 
 ==================================  ==========  ========  ==================
 Load (TT, sign-off workload)        Power       Current   Run
 ==================================  ==========  ========  ==================
-Macro                               425.1 mW    607 mA    top-signoff-4
-One slice                           96.8 mW     138 mA    slice-signoff-3
-Memories of one slice               79.3 mW     113 mA    slice-signoff-3
+Macro                               425.0 mW    607 mA    top-signoff-7
+One slice                           96.8 mW     138 mA    slice-signoff-4
+Memories of one slice               79.3 mW     113 mA    slice-signoff-4
 One window memory (128x64)          8.9 mW      12.7 mA   slice-signoff-2
 ==================================  ==========  ========  ==================
 

@@ -44,3 +44,5 @@ eco-top-1,nickeline_dcn,ECO round 1 routed,-31.5,-1651.0,8.6,0,0,,
 eco-top-1b,nickeline_dcn,ECO round 2 routed (run again),-27.9,-217.6,6.4,0,0,,
 eco-slice-7,dcn_slice,ECO round 1 routed with 2 markers; stopped in round 2,-64.1,-4157.4,-9.0,0,2,,
 eco-slice-7t,dcn_slice,ECO trial round 3 on eco-slice-6 routed,-21.0,-232.9,5.0,0,0,,
+eco-top-2,nickeline_dcn,ECO trial round 3 routed,-22.1,-66.6,7.9,0,0,,
+eco-top-2b,nickeline_dcn,ECO trial round 4 routed (pin owners compared),10.2,0.0,6.2,0,0,,
