@@ -307,19 +307,17 @@ it wrote both levels in 159 s with 4 threads.
 What is open
 ============
 
-The slice is signed off on the installed kit. The top level is not, and
-neither level has been signed off on the updated kit. The items that reach
-the chip are:
+Both levels are signed off on the installed kit. Neither is signed off on
+the updated kit, so no view from an ECO database is released. The items
+that reach the chip are:
 
-* The top level's routing holds one short on M6 between two nets in the west
-  column, near (4.87, 137.81) um, which its router left (top-route-5). It
-  fails sign-off's routing and LVS checks and must be mended before the
-  macro's GDS is used.
-* The kit-update ECO of the slice has not closed: after its first round the
-  slice reads -98.1 ps of setup at SS on the updated kit
-  (``runs/eco-slice-5.rst``), and the top level's ECO has not been run. No
-  view of an updated database exists, so ``make handoff`` with its defaults
-  stops on the missing ECO databases.
+* The slice's ECO meets setup at SS (+11.8 ps) and hold at FF (+5.9 ps) on
+  the updated kit with no banned instance left, and fails sign-off on one M3
+  spacing marker between VDD and a signal net near (15.43, 17.55) um of the
+  slice (``runs/eco-slice-9.rst``).
+* The top level's ECO has not run on the slice's views of eco-slice-9, so
+  ``make handoff`` with its defaults stops on the missing top-level ECO
+  database.
 * The views give ``core_clk`` a clock tree path of 330.6 to 459.7 ps at SS but
   104.8 to 306.4 ps at FF (``build/handoff_frozen``), while the registers'
   arrivals at FF lie between 254.6 and 329.4 ps (``make hierarchy-skew``).

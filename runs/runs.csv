@@ -46,3 +46,7 @@ eco-slice-7,dcn_slice,ECO round 1 routed with 2 markers; stopped in round 2,-64.
 eco-slice-7t,dcn_slice,ECO trial round 3 on eco-slice-6 routed,-21.0,-232.9,5.0,0,0,,
 eco-top-2,nickeline_dcn,ECO trial round 3 routed,-22.1,-66.6,7.9,0,0,,
 eco-top-2b,nickeline_dcn,ECO trial round 4 routed (pin owners compared),10.2,0.0,6.2,0,0,,
+slice-route-4,dcn_slice,6_final (rebuilt from an empty build folder on a new machine),5.5,0.0,5.5,0,0,,
+top-route-7,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a new machine),5.1,0.0,3.1,0,0,,
+eco-slice-8,dcn_slice,ECO round 3 routed; stopped in round 4,-20.6,-64.4,5.1,0,0,,
+eco-slice-9,dcn_slice,ECO round 3 routed; sign-off FAIL (routing marker; frozen file missing),11.8,0.0,5.9,0,1,4019.6,

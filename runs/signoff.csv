@@ -13,6 +13,20 @@ dcn_slice,setup_slack_ns,0.005498
 dcn_slice,synth_cells,24916
 dcn_slice,timed_endpoints,13836
 dcn_slice,wire_length_um,228343
+dcn_slice_eco,bench_cycles,8399
+dcn_slice_eco,bench_taps_per_cycle,1
+dcn_slice_eco,cell_area_um2,4019.6
+dcn_slice_eco,core_area_um2,11591.1
+dcn_slice_eco,die_area_um2,11834.3
+dcn_slice_eco,excepted_endpoints,0
+dcn_slice_eco,exceptions,4
+dcn_slice_eco,hold_slack_ns,0.005916
+dcn_slice_eco,period_ns,0.937
+dcn_slice_eco,power_mw,97.8126
+dcn_slice_eco,setup_slack_ns,0.011759
+dcn_slice_eco,synth_cells,24916
+dcn_slice_eco,timed_endpoints,13836
+dcn_slice_eco,wire_length_um,241182
 nickeline_dcn,bench_cycles,8399
 nickeline_dcn,bench_taps_per_cycle,1
 nickeline_dcn,cell_area_um2,6071.49

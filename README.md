@@ -6,7 +6,7 @@ Nickeline-DCN is the modulated deformable 3x3 convolution engine of a camera NPU
 
 ## Targets and results
 
-Both levels are **signed off** on the installed kit (slice-signoff-4 and top-signoff-7, SIGNOFF PASS), rebuilt from an empty build folder, and the project's own checks pass on them. Neither level is signed off on the updated kit, and the kit-update ECO has not closed. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`); the slice's come from the flow of commit `9e1ba27` (slice-route-3, which repeats slice-route-2) and the top's from that of commit `919cdcf` (top-route-6), each run by make from synthesis.
+Both levels are **signed off** on the installed kit (slice-signoff-4 and top-signoff-7, SIGNOFF PASS), rebuilt from an empty build folder, and the project's own checks pass on them. Neither level is signed off on the updated kit. The slice's ECO meets timing on it and fails sign-off on one routing marker, and the top's ECO has not run on the slice's final views, so there is no release 1.0 yet. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`); the slice's come from the flow of commit `9e1ba27` (slice-route-3, which repeats slice-route-2) and the top's from that of commit `919cdcf` (top-route-6), each run by make from synthesis. Both were rebuilt once more from an empty build folder on a new machine and repeated their final figures (slice-route-4, top-route-7).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Both levels are **signed off** on the installed kit (slice-signoff-4 and top-sig
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | `runs/coverage.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst` |
 | Scan | 20 chains, shift through every one | 20 chains of 405 to 1,556 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-3 and top-route-6 |
-| Kit update ECO | no banned instance, at most 8% changed | slice: no banned instance left, 1.10% changed beyond the replacements, sign-off fails on setup (-81.1 ps at SS) and on the run record that a passing run writes (open); top: setup -27.9 ps at SS after its second round, 0.65% changed (open) | `runs/eco-slice-6.rst`, `runs/eco-top-1.rst` |
+| Kit update ECO | no banned instance, at most 8% changed | slice: no banned instance left, 2.16% changed beyond the replacements, setup +11.8 ps at SS and hold +5.9 ps at FF, sign-off fails on one M3 spacing marker (open); top: not run on the slice's final views, trial rounds reached +10.2 ps at SS with 1.25% changed and three slew pins (open) | `runs/eco-slice-9.rst`, `runs/eco-top-2.rst` |
 
 The top holds 37,147 cells after synthesis against the 17,000 estimated, mostly in the four parallel 32 x 16 requantizing multipliers (`runs/synthesis.rst`). Its logic is mapped by ABC as synthesis wrote it, without the stock script's restructuring, which had turned its prefix adders into carry chains (top-route-3).
 
@@ -57,7 +57,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 passed, 0 failed) at commit `52cb2e7`, in 12 min 57 s, beside an ECO run on eight threads.
+On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 passed, 0 failed) at commit `0a0c9f5`, in 15 min 26 s, beside a slice build on eight threads.
 
 | Target | What it does |
 |---|---|
@@ -82,7 +82,7 @@ Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-sig
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The kit-update ECO of the slice. It replaces every banned instance with 1.10% of instances changed beyond them and routes clean, but reads -81.1 ps of setup at SS after its second round (eco-slice-6). Nets on a replacement take new global routes, and in the MAC array some of them detour: the carry net `u_mac_array/_10299_` grew from 44.4 um to 122.7 um of wire, and its new NAND2 driver reads 264 ps of slew. The third round stopped with GRT-0116 at the end of an incremental global route, whose end now allows congestion (`runs/eco-slice-6.rst`).
-- The kit-update ECO of the top, which ran for the first time on the slice's ECO views of eco-slice-6. After its second round it reads -27.9 ps of setup at SS in the requantizer's multiplier, with hold met, routing clean and 0.65% of instances changed beyond the replacements. Its first round was signed off and failed on setup, five slew pins and the slice abstract's obstructions, which the top's database keeps from the frozen slice (`runs/eco-top-1.rst`). No level is signed off on the updated kit, and the ECO views of `make handoff` are not signed off, so there is no release yet.
+- The kit-update ECO of the slice. `make eco-slice` replaced all 4,639 banned instances, changed 2.16% of instances beyond them, and met setup at SS (+11.8 ps, TNS 0) and hold at FF (+5.9 ps) after its third round. Its sign-off passed timing, slew, DRC, LVS, IR drop and equivalence and failed on one M3 spacing marker between VDD and a net of a replacement, which the router left (`runs/eco-slice-9.rst`). A repair of such markers at the end of each round's detailed route was added after that run and has not yet run through make.
+- The kit-update ECO of the top has not run on the slice's views of eco-slice-9. Its trial rounds on the views of an earlier slice ECO reached +10.2 ps of setup at SS with hold met, routing clean and 1.25% of instances changed beyond the replacements, with three buffers up to 0.331 ns of slew against 0.32 ns (`runs/eco-top-2.rst`). No level is signed off on the updated kit (no `signoff run --release` has passed), `make handoff` has not run on ECO databases, and so there is no release 1.0 yet.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
