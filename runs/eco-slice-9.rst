@@ -46,3 +46,5 @@ check (3 of 3) and repeated the routing marker.
 
 The marker is now routed again at the end of each round's detailed route: its net's wire is
 removed and the router runs once more with every other wire kept.
+
+The routed layout of round 3 (M2, M3, M4 and M6) is ``runs/dcn_slice_eco_layout.png``.
