@@ -221,32 +221,6 @@ proc route_changes {round_cells round_nets round_guides round} {
   puts "round $round: $kept nets on the guides of the round's start"
   set keepout [edge_keepout]
   detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
-  repair_markers $build_dir/eco_route_drc_$round.rpt $build_dir/eco_route_drc_${round}_repair.rpt
   if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
   foreach obstruction $keepout { odb::dbObstruction_destroy $obstruction }
-}
-
-# A marker that outlasts the router's passes is routed again from its net's guides, with the
-# other wires kept (one M3 spacing marker against VDD in round 3 of eco-slice-9).
-proc repair_markers {report repair_report} {
-  set block [ord::get_db_block]
-  set handle [open $report]
-  set names {}
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "marker on an unknown net $name" }
-      if {![$net isSpecial]} { dict set names $name 1 }
-    }
-  }
-  close $handle
-  if {![dict size $names]} return
-  puts "router markers on [dict size $names] signal nets, routed again: [dict keys $names]"
-  foreach name [dict keys $names] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $repair_report -verbose 1 -droute_end_iter 30
-  if {[file size $repair_report] > 0} { puts "router markers left after the repair, see $repair_report" }
 }

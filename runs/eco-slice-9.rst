@@ -44,7 +44,10 @@ stage again, and was stopped. The database was then written again from the round
 the same session had written, and ``signoff run --only frozen,routing`` on it passed the frozen
 check (3 of 3) and repeated the routing marker.
 
-The marker is now routed again at the end of each round's detailed route: its net's wire is
-removed and the router runs once more with every other wire kept.
+A trial on that database removed the marker net's wire, gave it guides by a global route of its
+own, and ran the detailed router with every other wire kept, in a session outside make. The
+router's first pass over the kept wires found 197 markers, and it stayed at 191 from its first to
+its sixth pass, so the trial was stopped after 20 minutes and no repair was added to the ECO.
+The marker stays open. The top level's ECO was not started on these views in this run.
 
 The routed layout of round 3 (M2, M3, M4 and M6) is ``runs/dcn_slice_eco_layout.png``.

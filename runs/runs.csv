@@ -50,3 +50,4 @@ slice-route-4,dcn_slice,6_final (rebuilt from an empty build folder on a new mac
 top-route-7,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a new machine),5.1,0.0,3.1,0,0,,
 eco-slice-8,dcn_slice,ECO round 3 routed; stopped in round 4,-20.6,-64.4,5.1,0,0,,
 eco-slice-9,dcn_slice,ECO round 3 routed; sign-off FAIL (routing marker; frozen file missing),11.8,0.0,5.9,0,1,4019.6,
+eco-slice-9t,dcn_slice,trial reroute of the marker net on round 3 stopped after 6 passes,,,,0,191,,

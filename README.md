@@ -82,7 +82,7 @@ Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-sig
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The kit-update ECO of the slice. `make eco-slice` replaced all 4,639 banned instances, changed 2.16% of instances beyond them, and met setup at SS (+11.8 ps, TNS 0) and hold at FF (+5.9 ps) after its third round. Its sign-off passed timing, slew, DRC, LVS, IR drop and equivalence and failed on one M3 spacing marker between VDD and a net of a replacement, which the router left (`runs/eco-slice-9.rst`). A repair of such markers at the end of each round's detailed route was added after that run and has not yet run through make.
+- The kit-update ECO of the slice. `make eco-slice` replaced all 4,639 banned instances, changed 2.16% of instances beyond them, and met setup at SS (+11.8 ps, TNS 0) and hold at FF (+5.9 ps) after its third round. Its sign-off passed timing, slew, DRC, LVS, IR drop and equivalence and failed on one M3 spacing marker between VDD and a net of a replacement, which the router left (`runs/eco-slice-9.rst`). A detailed route of that net alone, with every other wire kept, did not converge (191 markers after six passes) and was stopped.
 - The kit-update ECO of the top has not run on the slice's views of eco-slice-9. Its trial rounds on the views of an earlier slice ECO reached +10.2 ps of setup at SS with hold met, routing clean and 1.25% of instances changed beyond the replacements, with three buffers up to 0.331 ns of slew against 0.32 ns (`runs/eco-top-2.rst`). No level is signed off on the updated kit (no `signoff run --release` has passed), `make handoff` has not run on ECO databases, and so there is no release 1.0 yet.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
