@@ -220,7 +220,10 @@ proc route_changes {round_cells round_nets round_guides round} {
   }
   puts "round $round: $kept nets on the guides of the round's start"
   set keepout [edge_keepout]
-  detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1 -droute_end_iter 30
+  # The router runs its whole schedule of 64 passes, since it stops early once no marker is left.
+  # Round 3 of eco-slice-9 stopped at pass 30 with one M3 spacing marker between VDD's M2-M5 via
+  # stack and the output of a new NAND2 beside it.
+  detailed_route -output_drc $build_dir/eco_route_drc_$round.rpt -save_guide_updates -verbose 1 -droute_end_iter 64
   if {![design_is_routed -verbose]} { error "some nets are not routed in round $round" }
   foreach obstruction $keepout { odb::dbObstruction_destroy $obstruction }
 }

@@ -1,7 +1,8 @@
 # the late kit update and the ECO that closes each level on it
 # Each level's ECO starts from its frozen 6_final.odb and writes build/LEVEL_eco; the top reads
 # the slice's ECO views from build/dcn_slice_eco.
-ECO_THREADS ?= 8
+# The recorded ECO runs used 7 threads, and a run repeats exactly only at the same count.
+ECO_THREADS ?= 7
 RUN_ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_DIR = build/kit_update
@@ -10,8 +11,9 @@ KIT_SOURCES = $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
 KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl
 ECO_ROUNDS ?= 4
-# one session a round
-RUN_ECO_ROUNDS = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do ECO_ROUND=$$round $(RUN_ECO_OPENROAD) eco/eco.tcl || exit 1; done'
+# one session a round, each with a log of its own beside the stage's
+RUN_ECO_ROUNDS = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do \
+  ECO_ROUND=$$round $(RUN_ECO_OPENROAD) -log build/$${LEVEL}_eco/eco_round$$round.log eco/eco.tcl || exit 1; done'
 ECO_CHANGES_DIR = build/eco
 
 .PHONY: kit-update eco-replace-test eco-slice eco-top signoff-eco-slice signoff-eco-top eco-changes eco-changes-slice eco-changes-top
