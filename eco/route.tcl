@@ -108,6 +108,36 @@ proc guides_cover_pins {net round_nets round_guides} {
   return 1
 }
 
+# Guides on one layer join where they meet along an edge, and guides on neighbouring layers
+# where they overlap. The saved guides of the frozen top left the M1 guide of one net's two pins
+# only abutting the M2 guide beside it, and the router stopped on that net with DRT-0218 (round 1
+# of eco-top-3). Such a net takes the guides of the new global route.
+proc guides_connected {guides} {
+  set shapes [lmap guide $guides {
+    lassign $guide layer via_layer box
+    list [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set count [llength $shapes]
+  set reached [list 0]
+  set queue [list 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue index]
+    lassign [lindex $shapes $index] level x0 y0 x1 y1
+    for {set other 0} {$other < $count} {incr other} {
+      if {$other in $reached} continue
+      lassign [lindex $shapes $other] other_level ox0 oy0 ox1 oy1
+      set dx [expr {min($x1, $ox1) - max($x0, $ox0)}]
+      set dy [expr {min($y1, $oy1) - max($y0, $oy0)}]
+      set step [expr {abs($level - $other_level)}]
+      if {($step == 0 && $dx >= 0 && $dy >= 0 && $dx + $dy > 0) || ($step == 1 && $dx > 0 && $dy > 0)} {
+        lappend reached $other
+        lappend queue $other
+      }
+    }
+  }
+  return [expr {[llength $reached] == $count}]
+}
+
 # The frozen layout leaves a strip inside the die edge empty, and the abstract that the parent
 # holds obstructs only the area inside it. The ECO's router ran wires through that strip on M5
 # and M6 (eco-slice-6), so the ECO view's obstructions differed from the parent's copy. Routing
@@ -211,14 +241,19 @@ proc route_changes {round_cells round_nets round_guides round} {
   global_route -congestion_iterations 30 -congestion_report_file $build_dir/eco_congestion_full_$round.rpt -verbose
 
   set kept 0
+  set pieces 0
   dict for {name guides} $round_guides {
     if {[dict exists $reroute $name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
+    if {![guides_connected $guides]} {
+      incr pieces
+      continue
+    }
     restore_guides $net $guides
     incr kept
   }
-  puts "round $round: $kept nets on the guides of the round's start"
+  puts "round $round: $kept nets on the guides of the round's start, $pieces on new ones since theirs were in pieces"
   set keepout [edge_keepout]
   # The router runs its whole schedule of 64 passes, since it stops early once no marker is left.
   # Round 3 of eco-slice-9 stopped at pass 30 with one M3 spacing marker between VDD's M2-M5 via
