@@ -13,9 +13,10 @@ the Nickeline-DCN interface. This document gives what the chip needs to place,
 supply, time and test the macro.
 
 The views are written by ``make handoff`` from the databases after the kit
-update (see `Rebuilding the views`_). The figures below come from the runs
-named beside them, which were made on the frozen databases and the installed
-kit, and the same runs on the updated databases will replace them.
+update (see `Rebuilding the views`_), which are signed off on the updated kit
+(runs eco-slice-10 and eco-top-3). Figures come from the runs named beside
+them. Where a run on the frozen databases and the installed kit is named, the
+ECO kept the property that it measures (outline, pins, grid, chains).
 
 Outline and placement
 =====================
@@ -183,16 +184,17 @@ at the typical supply of 0.7 V. The top level takes each slice as one
 current sink on its centre line, and the drop inside the slice comes on top
 of the top's.
 
-At top-signoff-7 the top level dropped at most 10.05 mV (1.44%), and at
-slice-signoff-4 the slice 2.69 mV (0.38%), so the two levels together stay
-at 1.82% of the supply. The drop maps of VDD on M1 are
+On the updated kit the top level dropped at most 10.16 mV (1.45%, eco-top-3)
+and the slice 2.69 mV (0.38%, eco-slice-10), so the two levels together stay
+at 1.84% of the supply. On the installed kit the figures were 10.05 mV and
+2.69 mV (top-signoff-7, slice-signoff-4). The drop maps of VDD on M1 are
 ``runs/nickeline_dcn_ir_VDD.png`` and ``runs/dcn_slice_ir_VDD.png``.
 
 ==================================  ==========  ========  ==================
 Load (TT, sign-off workload)        Power       Current   Run
 ==================================  ==========  ========  ==================
-Macro                               425.0 mW    607 mA    top-signoff-7
-One slice                           96.8 mW     138 mA    slice-signoff-4
+Macro                               429.9 mW    614 mA    eco-top-3
+One slice                           97.8 mW     140 mA    eco-slice-10
 Memories of one slice               79.3 mW     113 mA    slice-signoff-4
 One window memory (128x64)          8.9 mW      12.7 mA   slice-signoff-2
 ==================================  ==========  ========  ==================
@@ -233,6 +235,24 @@ chip. The views model the paths at the ports only, so the internal misses
 (`What is open`_) do not appear in them. The ``area`` of a view (36,445.7 um2
 for the macro) is not the outline, which the LEF gives. Sign-off times setup
 at SS, and hold at FF and at SS.
+
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the macro's
+views must not be used to balance the chip's tree. Where the earliest or
+latest clock pin is a slice's ``core_clk``, they stop at that pin and leave
+out the slice's own tree, which lies inside the slice's arcs. The views of
+``build/handoff`` give 102.7 to 117.6 ps at FF and 147.6 to 433.5 ps at SS.
+``report_clock_latency`` in a session with the same views, SPEF and
+constraints reads the following insertion delays of ``core_clk``, the slice's
+internal latency included.
+
+======  ===============================  ==================================
+Corner  Earliest                         Latest
+======  ===============================  ==================================
+FF      221.4 ps (``u_slice3``, 97.5     304.2 ps (``u_slice1``, 123.5
+        to its pin)                      to its pin)
+SS      336.2 ps (``u_slice3``, 140.3    455.2 ps (a partial-sum memory's
+        to its pin)                      ``rclk``)
+======  ===============================  ==================================
 
 Both SDC files source the sign-off's clock-arrival procedures
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``. A chip flow without them
@@ -302,24 +322,21 @@ Variable                            Default                      Meaning
 ``make handoff`` runs no stage of the ECO itself, and stops on a missing
 input. On the frozen databases of slice-route-2 and top-route-3 and the
 installed kit (``HANDOFF_KIT`` empty, ``HANDOFF_DIR=build/handoff_frozen``),
-it wrote both levels in 159 s with 4 threads.
+it wrote both levels in 159 s with 4 threads. On the ECO databases of
+eco-slice-10 and eco-top-3 with its defaults and 2 threads, its stages took
+294 s together, beside other runs.
 
 What is open
 ============
 
-Both levels are signed off on the installed kit. Neither is signed off on
-the updated kit, so no view from an ECO database is released. The items
-that reach the chip are:
+Both levels are signed off on the installed kit and on the updated kit, and
+``signoff run --release`` passes at both levels on the updated kit. The item
+that reaches the chip is:
 
-* The slice's ECO meets setup at SS (+11.8 ps) and hold at FF (+5.9 ps) on
-  the updated kit with no banned instance left, and fails sign-off on one M3
-  spacing marker between VDD and a signal net near (15.43, 17.55) um of the
-  slice (``runs/eco-slice-9.rst``).
-* The top level's ECO has not run on the slice's views of eco-slice-9, so
-  ``make handoff`` with its defaults stops on the missing top-level ECO
-  database.
-* The views give ``core_clk`` a clock tree path of 330.6 to 459.7 ps at SS but
-  104.8 to 306.4 ps at FF (``build/handoff_frozen``), while the registers'
-  arrivals at FF lie between 254.6 and 329.4 ps (``make hierarchy-skew``).
-  The minimum of the FF view is not explained yet and should not be used to
-  balance the chip's tree.
+* The top level's ECO database was made by the ECO stage on the slice's views
+  of eco-slice-9, and the slice's released database is that of eco-slice-10,
+  whose timing views differ from them by a few picoseconds. The top's sign-off
+  read the views of eco-slice-10 and passed. ``make eco-top`` from the
+  committed files runs the top's ECO again on those views, and that run has
+  not been made, so a rebuilt top-level database can differ from the released
+  one.

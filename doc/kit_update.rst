@@ -126,10 +126,11 @@ top's frozen database. The steps are:
    and unlock.
 7. Remove every signal wire, finish the incremental global route (congestion
    is allowed there, since its guides are replaced), place the fill, and
-   route again as the flow does, with a new global route and at most 30
-   router passes. Only the nets with a changed cell or pin keep the
+   route again as the flow does, with a new global route and up to the
+   router's full schedule of 64 passes (round 3 of eco-slice-9 stopped at
+   30 with one marker). Only the nets with a changed cell or pin keep the
    new guides. Every other net gets back the guides it had at the round's
-   start, since the new global route drew one net of the slice's tree 50%
+   start, unless those guides are in pieces (run eco-top-3, DRT-0218), since the new global route drew one net of the slice's tree 50%
    longer (run eco-slice-3) and the weight broadcast up to twice as long
    (run eco-slice-5). Detailed routing cannot continue a routed database:
    with the unchanged wires kept it reported 157,060 markers at 30% of its
@@ -138,9 +139,11 @@ top's frozen database. The steps are:
 8. Write ``6_final.odb``, ``.def`` and ``.v``, then extract with the updated
    rules into ``6_final.spef``.
 9. If setup, hold, slew or capacitance still fails, a new session reads that
-   database and its parasitics, repairs by resizing and pin swaps alone with
-   a setup margin of 5 ps, and repeats steps 6 to 8. There are at most three
-   rounds (``ECO_ROUNDS``), each in a session of its own, because a repair on
+   database and its parasitics, repairs slew and capacitance, gives a
+   buffer still over the slew limit the drive of 6, repairs setup by resizing
+   and pin swaps alone with a margin of 30 ps, and repeats steps 6 to 8.
+   There are at most four rounds (``ECO_ROUNDS``), each in a session of its
+   own with a log of its own (``eco_roundN.log``), because a repair on
    extracted parasitics in the session that had estimated them from
    placement stopped with EST-0104 (run eco-slice-5).
 

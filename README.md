@@ -2,11 +2,11 @@
 
 Nickeline-DCN is the modulated deformable 3x3 convolution engine of a camera NPU. It takes INT8 feature maps and per-pixel sampling descriptors on two 256-bit streams from the west, samples each of the nine taps bilinearly at a quarter-pixel offset, scales it by its modulation value, and sends requantized INT8 results east at one tap (128 multiply-accumulates) a cycle. It is implemented on the ASAP7 PDK at 1.067 GHz (0.937 ns) as a top level, `nickeline_dcn`, holding four copies of the hardened partition `dcn_slice` and 38 SRAM macros.
 
-<img src="runs/nickeline_dcn_layout.png" alt="routed top level, M2 to M4, M6 and M7, top-route-6" width="640">
+<img src="runs/nickeline_dcn_eco_layout.png" alt="routed top level after the kit-update ECO, M2 to M4, M6 and M7, eco-top-3" width="640">
 
 ## Targets and results
 
-Both levels are **signed off** on the installed kit (slice-signoff-4 and top-signoff-7, SIGNOFF PASS), rebuilt from an empty build folder, and the project's own checks pass on them. Neither level is signed off on the updated kit. The slice's ECO meets timing on it and fails sign-off on one routing marker, and the top's ECO has not run on the slice's final views, so there is no release 1.0 yet. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`); the slice's come from the flow of commit `9e1ba27` (slice-route-3, which repeats slice-route-2) and the top's from that of commit `919cdcf` (top-route-6), each run by make from synthesis. Both were rebuilt once more from an empty build folder on a new machine and repeated their final figures (slice-route-4, top-route-7).
+Both levels are **signed off** on the installed kit (slice-signoff-4 and top-signoff-7) and on the updated kit after the ECO (eco-slice-10 and eco-top-3), each with SIGNOFF PASS, and `signoff run --release` passes at both levels on the updated kit. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`). The frozen figures come from the flow of commit `9e1ba27` for the slice (slice-route-3, repeated by slice-route-4 from an empty build folder) and `919cdcf` for the top (top-route-6, repeated by top-route-7). The ECO figures come from the ECO scripts of commit `766c41b`, run on those frozen databases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
