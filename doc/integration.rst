@@ -82,8 +82,8 @@ macro's ports. In ``shift`` mode both clocks run at 100 MHz.
 
 ``core_clk`` feeds the top level's tree, which is balanced against the trees
 of the four slices. Across both levels the register clocks spread over
-71.2 ps at SS and 56.0 ps at FF against a target of 100 ps (``make
-hierarchy-skew`` on the sign-off runs top-signoff-7 and slice-signoff-4).
+72.0 ps at SS and 64.8 ps at FF against a target of 100 ps (``make
+hierarchy-checks-eco`` on the sign-off runs of eco-top-3 and eco-slice-10).
 
 The port budgets of the SDC are counted from the clock as it arrives at the
 register nearest the mean arrival of each clock (``at_mean_arrival``), not
@@ -290,7 +290,10 @@ Chains           Clock     Owner                           Scan flops
 ===============  ========  ==============================  ===================
 
 The lengths are those of ``make scan-sim-top`` on the netlist of
-top-route-4, which shifted through all 20 chains. Every scan flop is an
+top-route-4, which shifted through all 20 chains. The ECO resizes flops in
+place and keeps the chains, and the same target on the ECO netlists of
+eco-top-3 and eco-slice-10 (``SCAN_TOP_NETLIST`` and ``SCAN_SLICE_NETLIST``)
+shifted through all 20 chains again. Every scan flop is an
 SDFH cell with only a QN output, so each cell inverts the chain, and a chain
 of odd length (all but chains 0, 4, 8, 12 and 16) returns its pattern
 inverted. A chain does not mix clocks.

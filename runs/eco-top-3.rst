@@ -57,7 +57,11 @@ eco-slice-10, and passed::
 
     SIGNOFF PASS nickeline_dcn_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-It read +4.9 ps of setup at SS, +3.4 ps of hold at FF, a static drop of 10.16 mV (1.45%), no DRC
+A second run with ``--release`` and its own ``--out`` passed as well::
+
+    SIGNOFF PASS nickeline_dcn_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Sign-off read +4.9 ps of setup at SS, +3.4 ps of hold at FF, a static drop of 10.16 mV (1.45%), no DRC
 violation and 429.9 mW at TT. ``scripts/eco_changes.py`` on both levels found no banned instance
 left and 671 instances (1.39%) changed beyond the replacements at the top.
 

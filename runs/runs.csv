@@ -51,5 +51,5 @@ top-route-7,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a 
 eco-slice-8,dcn_slice,ECO round 3 routed; stopped in round 4,-20.6,-64.4,5.1,0,0,,
 eco-slice-9,dcn_slice,ECO round 3 routed; sign-off FAIL (routing marker; frozen file missing),11.8,0.0,5.9,0,1,4019.6,
 eco-slice-9t,dcn_slice,trial reroute of the marker net on round 3 stopped after 6 passes,,,,0,191,,
-eco-slice-10,dcn_slice,ECO round 3 routed; sign-off PASS,7.3,0.0,4.2,0,0,4019.3,
-eco-top-3,nickeline_dcn,ECO round 3 routed (first start stopped with DRT-0218),4.9,0.0,3.4,0,0,,
+eco-slice-10,dcn_slice,ECO round 3 routed; sign-off PASS,7.3,0.0,4.2,0,0,4019.3,30591
+eco-top-3,nickeline_dcn,ECO round 3 routed; sign-off PASS (first start stopped with DRT-0218),4.9,0.0,3.4,0,0,6279.7,46568

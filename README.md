@@ -10,26 +10,26 @@ Both levels are **signed off** on the installed kit (slice-signoff-4 and top-sig
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.937 ns | slice +5.5 ps; top +5.1 ps; flat across both levels +5.1 ps | slice-signoff-4, top-signoff-7 |
-| Hold at FF | no miss | slice +5.5 ps; top +3.1 ps; flat +0.3 ps, in both modes | slice-signoff-4, top-signoff-7 |
+| Core clock, setup at SS | 0.937 ns | installed kit: slice +5.5 ps, top +5.1 ps, flat +5.1 ps; updated kit: slice +7.3 ps, top +4.9 ps, flat +4.9 ps | slice-signoff-4, top-signoff-7; eco-slice-10, eco-top-3, `make hierarchy-checks-eco` |
+| Hold at FF | no miss | installed kit: slice +5.5 ps, top +3.1 ps, flat +0.3 ps; updated kit: slice +4.2 ps, top +3.4 ps, flat +3.4 ps, in both modes | as above |
 | Throughput | 1 tap a cycle (goal `bench_taps_per_cycle` at least 1.0) | 1.0 | bench `+test=workload` |
 | Latency | at most 40 cycles, equal for every pixel | 36 cycles, checked on every result | every bench run |
-| Size | about 129,000 placed cells, 38 macros | 4 x 28,595 + 44,709 = 159,089 placed cells, 38 macros | slice-signoff-4, top-signoff-7 |
+| Size | about 129,000 placed cells, 38 macros | installed kit: 4 x 28,595 + 44,709 = 159,089 placed cells; updated kit: 4 x 30,591 + 46,568 = 168,932; 38 macros | slice-signoff-4, top-signoff-7; eco-slice-10, eco-top-3 |
 | Slice utilization | 52% at first placement | 53.8% placed; 66.4% of the core with macros after routing | `make partition-utilization`, slice-signoff-4 |
 | Outline | about 2.5:1, west to east; channels at most 12 um | die 407.2 um x 175.5 um (2.32:1), slice 82.1 um x 144.2 um, channels 9.9 um | `make channel-width` |
-| SLVT share | at most 32% of cells | slice 0.7%, top 9.3%, whole design 3.1% | `make slvt-share` on top-signoff-7 |
-| Clock skew across the hierarchy | at most 100 ps | 71.2 ps at SS, 56.0 ps at FF | `make hierarchy-skew` on top-signoff-7 |
-| Static IR drop | 3% per rail (2.5% top, 0.5% slice) | slice 0.38% (2.69 mV); top 1.44% (10.05 mV) | slice-signoff-4, top-signoff-7 |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels | slice-signoff-4, top-signoff-7 |
-| Slew | 0.32 ns | slice met; top met | slice-signoff-4, top-signoff-7 |
+| SLVT share | at most 32% of cells | installed kit: slice 0.7%, top 9.3%, whole design 3.1%; updated kit: slice 2.8%, top 11.6%, whole design 5.2% | `make slvt-share`, `make hierarchy-checks-eco` |
+| Clock skew across the hierarchy | at most 100 ps | installed kit: 71.2 ps at SS, 56.0 ps at FF; updated kit: 72.0 ps at SS, 64.8 ps at FF | `make hierarchy-skew`, `make hierarchy-checks-eco` |
+| Static IR drop | 3% per rail (2.5% top, 0.5% slice) | installed kit: slice 0.38% (2.69 mV), top 1.44% (10.05 mV); updated kit: slice 0.38% (2.69 mV), top 1.45% (10.16 mV) | slice-signoff-4, top-signoff-7; eco-slice-10, eco-top-3 |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels, on both kits | as above |
+| Slew | 0.32 ns | met at both levels, on both kits | as above |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | `runs/coverage.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst` |
 | Scan | 20 chains, shift through every one | 20 chains of 405 to 1,556 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-3 and top-route-6 |
-| Kit update ECO | no banned instance, at most 8% changed | slice: no banned instance left, 2.16% changed beyond the replacements, setup +11.8 ps at SS and hold +5.9 ps at FF, sign-off fails on one M3 spacing marker (open); top: not run on the slice's final views, trial rounds reached +10.2 ps at SS with 1.25% changed and three slew pins (open) | `runs/eco-slice-9.rst`, `runs/eco-top-2.rst` |
+| Kit update ECO | no banned instance, at most 8% changed | slice: 4,639 banned instances replaced by 6,609 cells, none left, 590 (1.95%) changed beyond them; top: 6,858 replaced by 8,638, none left, 671 (1.39%) changed | `runs/eco-slice-10.rst`, `runs/eco-top-3.rst`, `scripts/eco_changes.py` |
 
 The top holds 37,147 cells after synthesis against the 17,000 estimated, mostly in the four parallel 32 x 16 requantizing multipliers (`runs/synthesis.rst`). Its logic is mapped by ABC as synthesis wrote it, without the stock script's restructuring, which had turned its prefix adders into carry chains (top-route-3).
 
-Power at TT is 96.8 mW a slice and 425.0 mW for the whole block (top-signoff-7), 404.8 mW of it in the slices and the memories, whose figures come from the specification's 3 mW and 5 mW a macro and so are estimates.
+Power at TT is 97.8 mW a slice and 429.9 mW for the whole block on the updated kit (eco-slice-10, eco-top-3), against 96.8 mW and 425.0 mW on the installed kit (slice-signoff-4, top-signoff-7). Most of it is in the slices and the memories, whose figures come from the specification's 3 mW and 5 mW a macro and so are estimates.
 
 ## Repository
 
@@ -78,11 +78,17 @@ On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 p
 
 ## What is closed and what is open
 
-Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-signoff-7), and flat timing and clock skew across both levels, SLVT share, partition utilization, channel width, the scan shift of every chain and the four-state reset simulation pass on them (`runs/top-signoff-7.rst`). These ran from an empty build folder as the make targets of the sign-off steps, one by one; `make signoff` itself, which goes on into the ECO of both levels, has not been run to its end.
+Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-signoff-7), and flat timing and clock skew across both levels, SLVT share, partition utilization, channel width, the scan shift of every chain, the four-state reset simulation and the ECO's replacement test pass on them. These are the steps of `make signoff` up to the ECO, run as `make signoff SIGNOFF_STEPS="signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks eco-replace-test"` on the rebuilt frozen databases (failed: none).
 
-Open, each in `signoff/pending` with its figure and cause:
+Closed on the updated kit: both ECO levels pass sign-off and `signoff run --release` (eco-slice-10, eco-top-3), no banned instance is left, the changed-instance share is 1.95% in the slice and 1.39% at the top, and flat timing, clock skew, SLVT share, partition utilization and channel width pass across both ECO levels (`make hierarchy-checks-eco`), as does the scan shift of every chain of the ECO netlists (`make scan-sim-slice scan-sim-top` with `SCAN_SLICE_NETLIST=build/dcn_slice_eco/6_final.v SCAN_TOP_NETLIST=build/nickeline_dcn_eco/6_final.v`). The slice's sign-off ran as the `make signoff` step `signoff-eco-slice`. `make handoff` wrote the views of both ECO levels.
 
-- The kit-update ECO of the slice. `make eco-slice` replaced all 4,639 banned instances, changed 2.16% of instances beyond them, and met setup at SS (+11.8 ps, TNS 0) and hold at FF (+5.9 ps) after its third round. Its sign-off passed timing, slew, DRC, LVS, IR drop and equivalence and failed on one M3 spacing marker between VDD and a net of a replacement, which the router left (`runs/eco-slice-9.rst`). A detailed route of that net alone, with every other wire kept, did not converge (191 markers after six passes) and was stopped.
-- The kit-update ECO of the top has not run on the slice's views of eco-slice-9. Its trial rounds on the views of an earlier slice ECO reached +10.2 ps of setup at SS with hold met, routing clean and 1.25% of instances changed beyond the replacements, with three buffers up to 0.331 ns of slew against 0.32 ns (`runs/eco-top-2.rst`). No level is signed off on the updated kit (no `signoff run --release` has passed), `make handoff` has not run on ECO databases, and so there is no release 1.0 yet.
+Open:
+
+- The top's ECO database was made by the ECO stage on the slice's views of eco-slice-9, while the released slice is eco-slice-10, whose Liberty views differ by a few picoseconds. The top's sign-off read eco-slice-10's views and passed, but it ran as `signoff run` with the make step's output folder, since the make step `signoff-eco-top` would first have run the top's ECO again on the new views. That run of `make eco-top`, and so `make signoff` from a clean checkout to its end, have not been made (`runs/eco-top-3.rst`).
+- The top's ECO database was written again from the stage's own DEF after a make step removed it (`runs/eco-top-3.rst`), and its sign-off ran on that copy.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section, tagged `release-1.0`. It holds the records of the ECO of both levels (`runs/eco-slice-10.rst`, `runs/eco-top-3.rst`) and the hand-off that `make handoff` writes into `build/handoff`, one folder a level, from the ECO databases. On the updated kit, the slice (`signoff run signoff/dcn_slice_eco.toml --release`) and the top (`signoff run signoff/nickeline_dcn_eco.toml --release`) are signed off. No sign-off check misses at either level. The remaining gap is the one listed above, a top-level ECO database that `make` would rebuild on slightly different slice views.
