@@ -140,11 +140,13 @@ both together     both low at once for    Clears both domains and runs the joint
 
 After the release of ``core_rst_n`` the core waits 32 ``core_clk`` cycles
 before it takes a command. Two resets that overlap for less than the joint
-length may be taken as joint or as separate, and no command is created or lost
-either way, apart from the drop by a joint clear. At power-up both resets
-must be asserted together for the joint length with both clocks running, and
-the configuration is undefined until the joint clear has completed. The
-reasons for each length are given under Resets in the specification.
+length may be taken as joint or as separate, as may an ``hresetn`` that is low
+at an ``hclk`` edge less than three ``hclk`` cycles after ``core_rst_n``
+rises. No command is created or lost either way, apart from the drop by a
+joint clear. At power-up both resets must be asserted together for the joint
+length with both clocks running, and the configuration is undefined until the
+joint clear has completed. The reasons for each length are given under Resets
+in the specification.
 
 Power
 =====

@@ -80,6 +80,8 @@ The states and the gates of RUN are given under Flow control in the
 specification. In short, a window beat waits for the earlier pixels that can
 still read its slot, and a descriptor waits for the window columns that its
 pixel can reach and for the minimum spacing after the previous descriptor.
+A feature source must not wait for descriptors, because the last nine
+descriptors of a pass also wait for column 0 of the next pass of the group.
 
 The feature stream of a group carries the weight beats followed by the window
 beats, and the descriptor stream carries the group's descriptors. Beats
@@ -147,8 +149,8 @@ state and the first cycle of an ERROR response ``hready`` is low on the bus,
 so no transfer is taken in those cycles.
 
 ``hrdata`` is zero in every cycle except the data phase of a read that gets
-OKAY. While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and
-``hrdata`` is zero.
+OKAY. From the first ``hclk`` edge at which ``hresetn`` is low until its
+release, ``hreadyout`` is high, ``hresp`` is low and ``hrdata`` is zero.
 
 Registers
 =========
@@ -200,7 +202,7 @@ Commands
 --------
 
 A write of CTRL with COMMIT, LOAD or both issues a command when neither
-CMD_PENDING nor CLEAR_PENDING is 1. At the edge that ends its data phase the
+CMD_PENDING nor CLEAR_PENDING is 1. At the edge that ends its wait state the
 command bits and, with COMMIT, a copy of the writable registers enter the
 held set, and CMD_PENDING reads 1 from the next transfer on. The core takes
 the command when the engine is idle and no guard or clear is running. It
@@ -262,9 +264,16 @@ Where requests meet
    * - Read of STATUS right after a command write
      - CMD_PENDING reads 1.
    * - Core reset while a command is pending
-     - The command is kept and taken after the reset and the guard.
+     - The command is kept and taken after the reset and the guard. A LOAD
+       whose ``feat_ready`` has not risen when ``core_rst_n`` falls is kept
+       too, and its group runs from its first beat. If ``core_rst_n`` falls
+       within one ``core_clk`` cycle after ``feat_ready`` rises, the group may
+       run again in the same way or be abandoned. After that a core reset
+       abandons the group, and the command counts as taken.
    * - ``hresetn`` while a command is pending
-     - The command is kept and carried out.
+     - The command is kept and carried out. An ``hresetn`` that is low at an
+       ``hclk`` edge less than three ``hclk`` cycles after ``core_rst_n``
+       rises may instead be taken as a joint reset.
    * - Joint reset while a command is pending
      - The command is dropped and the configuration cleared.
    * - Reset of either domain in any cycle of the command handshake
@@ -296,7 +305,8 @@ in the specification.
        reset.
    * - AHB-Lite ports
      - Work normally. Commands wait until the core has left reset.
-     - Waiting commands are taken after the guard.
+     - Waiting commands are taken after the guard, as is a LOAD whose
+       ``feat_ready`` had not risen when the pin fell.
 
 A beat taken while a ready is still high is taken by logic that is not yet in
 reset, and the reset then discards it with the rest of the core state. The

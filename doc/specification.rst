@@ -495,6 +495,10 @@ accepted when all of the following hold:
   read from its slot. This delays only the first descriptors of a pass with W
   up to 9 and leaves the throughput unchanged.
 
+``desc_ready`` rises no more than three cycles after these conditions hold,
+and exactly at the ninth edge after the previous acceptance when only the
+spacing holds it back.
+
 A column's last beat is written three edges after its acceptance, and the
 first window read of a descriptor accepted at a later edge comes nine edges
 after that acceptance, so the write comes first.
@@ -553,11 +557,19 @@ three copies:
 Software issues a command by writing CTRL with COMMIT, LOAD or both. With
 COMMIT the writable set is copied into the held set. The command bits go into
 the held set as well, and the request toggle flips. The core takes the command
-when the engine is in IDLE, the post-reset guard has passed (see `Resets`_)
-and no joint clear is active. Taking it applies the held set if COMMIT is set
-and then enters LOAD if LOAD is set. The acknowledge toggle then flips, and
-the command is complete. A LOAD command without COMMIT loads weights for the
-applied shape.
+when the engine is in IDLE, the post-reset guard has passed (see `Resets`_),
+``early_reset_n`` is released and no joint clear is active. Taking it applies
+the held set if COMMIT is set and then enters LOAD if LOAD is set. The
+acknowledge toggle then flips, and the command is complete. A LOAD command
+without COMMIT loads weights for the applied shape.
+
+The take flips a toggle of its own, which reaches the acknowledge toggle three
+cycles later. While ``early_reset_n`` is asserted the core takes nothing and
+sets its own toggle and the three delay flops back to the acknowledge toggle.
+A take whose acknowledge has not left yet is thereby returned, and the command
+is taken again after the guard. A core reset therefore runs a group again from
+its start if its LOAD was taken no more than three edges before the edge at
+which ``early_reset_n`` falls, and abandons it otherwise.
 
 The writable registers stay writable while a command is pending, and the
 pending command keeps the values it copied. A second command while one is
@@ -609,9 +621,9 @@ toggle. The core sees the toggle at least two of its edges later and samples
 the held set later still, so the held-data paths are constrained to a maximum
 delay of one ``core_clk`` period and need no synchronizer.
 
-The core returns the acknowledge at least three ``core_clk`` cycles after the
-flops that launch the group and load status have taken the values that follow
-the command. Three cycles are more than one ``hclk`` period. The status and
+The core returns the acknowledge three ``core_clk`` cycles after the flops
+that launch the group and load status have taken the values that follow the
+command. Three cycles are more than one ``hclk`` period. The status and
 the acknowledge pass separate synchronizers, and this delay keeps software
 from seeing a LOAD command complete before it sees the group running.
 
@@ -665,12 +677,15 @@ both together       Clears both of the above and runs the joint clear below.
 
 After a reset of the core alone the engine is idle with its configuration
 kept. A group cut by the reset is abandoned, and the results of its pixels in
-flight are lost. The next group starts with a LOAD command, and both stream
-sources must restart at the first beat of a group. A command that was waiting
-is taken once the guard has passed.
+flight are lost, unless its LOAD is returned as described under
+`Configuration and commands`_. The next group starts with a LOAD command, and
+both stream sources must restart at the first beat of a group. A command that
+was waiting or returned is taken once the guard has passed.
 
-After ``hresetn`` alone a waiting command is still carried out. A write whose
-data phase ends at an edge where ``hresetn`` is low has no effect.
+After ``hresetn`` alone a waiting command is still carried out. A write has
+no effect if ``hresetn`` is low at the edge where it would take effect (the
+end of the wait state for CTRL and SHAPE, the end of the data phase
+otherwise).
 
 Joint clear
 -----------
@@ -697,9 +712,10 @@ clear request or its synchronized clear acknowledge is high. Both toggles end
 at 0, so the clear neither creates a command nor leaves one half waiting. The
 clear may run on after both resets have been released.
 
-Two resets that overlap only briefly may be taken as joint or as separate.
-Either way no command is created or lost, except that a joint clear drops a
-waiting command.
+Two resets that overlap only briefly may be taken as joint or as separate,
+as may an ``hresetn`` that is low at an ``hclk`` edge less than three ``hclk``
+cycles after ``core_rst_n`` rises. Either way no command is created or lost,
+except that a joint clear drops a waiting command.
 
 Post-reset guard
 ----------------
@@ -752,10 +768,11 @@ and the command handshake are undefined.
 Scan
 ====
 
-The design is fully scanned. All flops are on chains except the first stage
-of each synchronizer, which samples an asynchronous input. The flow swaps the
-flops for SDFH scan flops and stitches the chains by location, and the clock
-gates and synchronizers are in the netlist from the first placement.
+The design is fully scanned. All flops are on chains except the 17 flops of
+the synchronizers (``dcn_sync``, ``dcn_reset_sync``), whose first stages
+sample asynchronous inputs. The flow swaps the flops for SDFH scan flops and
+stitches the chains by location, and the clock gates and synchronizers are in
+the netlist from the first placement.
 
 =============  ========  ======================================================
 Chains         Clock     Owner

@@ -3,6 +3,7 @@ source flow/common.tcl
 source eco/replace.tcl
 source eco/state.tcl
 source eco/route.tcl
+source eco/function.tcl
 
 # the updated kit and the frozen database
 set kit_dir [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit_update"}]
@@ -72,6 +73,10 @@ if {$round == 1} {
   set round_nets [net_state]
   set round_guides [net_guides]
   global_route -start_incremental
+
+  # The top's RTL change goes in first, so that the replacements below also take any banned
+  # cell that its synthesis brings.
+  if {[info exists ::env(ECO_FUNCTION_PATCH)]} { apply_function_patch $::env(ECO_FUNCTION_PATCH) }
 
   # banned flops take the next drive of their family
   set flops {}

@@ -3,7 +3,12 @@ yosys -import
 set level $::env(LEVEL)
 source flow/platform.tcl
 source flow/$level/setup.tcl
-set build_dir build/$level
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
+
+# a functional ECO synthesizes a patched copy of the RTL
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_files [lmap path $rtl_files { regsub {^rtl/} $path $::env(RTL_DIR)/ }]
+}
 
 # Yosys and ABC read plain Liberty, so the compressed views are expanded outside the repository
 file mkdir build/lib

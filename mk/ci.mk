@@ -27,14 +27,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function-top:
-	$(SIGNOFF) run signoff/nickeline_dcn.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_top
+# The top is judged by its ECO configuration, whose RTL carries the patch in eco/.
+ci-function-top: function-rtl
+	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_top
 
 ci-function-slice:
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_slice
 
-ci-mutants-top:
-	$(SIGNOFF) run signoff/nickeline_dcn.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_top_mutants
+ci-mutants-top: function-rtl
+	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_top_mutants
 
 ci-mutants-slice:
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_slice_mutants

@@ -1,7 +1,7 @@
 .PHONY: ci-coverage-top ci-coverage-slice
 
-ci-coverage-top:
-	$(SIGNOFF) run signoff/nickeline_dcn.toml -j $(SIGNOFF_JOBS) --only coverage --out $(CI_OUT)/ci_nickeline_dcn_coverage
+ci-coverage-top: function-rtl
+	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only coverage --out $(CI_OUT)/ci_nickeline_dcn_coverage
 
 ci-coverage-slice:
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only coverage --out $(CI_OUT)/ci_dcn_slice_coverage

@@ -9,7 +9,7 @@ KIT_DIR = build/kit_update
 KIT_SOURCES = $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
   $(sort $(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_*.lib*)) $(sort $(wildcard $(KIT_PLATFORM)/lef/asap7sc7p5t_*.lef))
 KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
-ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl
+ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl eco/function.tcl
 ECO_ROUNDS ?= 4
 # one session a round, each with a log of its own beside the stage's
 RUN_ECO_ROUNDS = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do \
@@ -39,9 +39,33 @@ eco-slice: kit-update final-slice
 ECO_SLICE_VIEWS = build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/dcn_slice_slow.lib \
   build/dcn_slice_eco/dcn_slice_typical.lib build/dcn_slice_eco/dcn_slice_fast.lib
 
-eco-top: eco-slice final-top
-	LEVEL=nickeline_dcn $(STAGE) build/nickeline_dcn_eco/6_final.odb $(ECO_FILES) $(nickeline_dcn_FILES) \
-	  $(nickeline_dcn_SDC) $(KIT_FILES) $(ECO_SLICE_VIEWS) build/nickeline_dcn/6_final.odb -- $(RUN_ECO_ROUNDS)
+# the top's RTL change, as a patch on a copy of rtl/, its synthesis, and the gates that take the
+# frozen top's netlist to that synthesis
+FUNCTION_DIR = build/nickeline_dcn_function
+FUNCTION_PATCH = eco/command_reset.patch
+FUNCTION_RTL = $(patsubst rtl/%,$(FUNCTION_DIR)/rtl/%,$(nickeline_dcn_RTL))
+FUNCTION_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
+
+.PHONY: function-rtl function-synth function-patch
+
+function-rtl:
+	$(STAGE) $(FUNCTION_DIR)/rtl/nickeline_dcn.sv eco/function_rtl.sh $(FUNCTION_PATCH) $(nickeline_dcn_RTL) \
+	  -- eco/function_rtl.sh $(FUNCTION_DIR) $(FUNCTION_PATCH)
+
+function-synth: function-rtl
+	LEVEL=nickeline_dcn BUILD_DIR=$(FUNCTION_DIR) RTL_DIR=$(FUNCTION_DIR)/rtl $(STAGE) $(FUNCTION_DIR)/1_synth.v \
+	  flow/synth.tcl flow/platform.tcl flow/nickeline_dcn/setup.tcl $(FUNCTION_RTL) -- $(YOSYS) -c flow/synth.tcl
+
+function-patch: function-synth final-top
+	$(STAGE) $(FUNCTION_DIR)/function_patch.tcl eco/function_patch.py build/nickeline_dcn/6_final.v \
+	  $(FUNCTION_DIR)/1_synth.v -- python3 eco/function_patch.py --top nickeline_dcn \
+	  --layout build/nickeline_dcn/6_final.v --target $(FUNCTION_DIR)/1_synth.v --liberty '$(FUNCTION_LIBERTY)' \
+	  --hold scan_en=0 --hold test_mode=0 --output $(FUNCTION_DIR)/function_patch.tcl
+
+eco-top: eco-slice final-top function-patch
+	LEVEL=nickeline_dcn ECO_FUNCTION_PATCH=$(FUNCTION_DIR)/function_patch.tcl $(STAGE) build/nickeline_dcn_eco/6_final.odb \
+	  $(ECO_FILES) $(nickeline_dcn_FILES) $(nickeline_dcn_SDC) $(KIT_FILES) $(ECO_SLICE_VIEWS) \
+	  $(FUNCTION_DIR)/function_patch.tcl build/nickeline_dcn/6_final.odb -- $(RUN_ECO_ROUNDS)
 	$(STAGE) build/nickeline_dcn_eco/6_final.gds eco/gds.sh build/nickeline_dcn_eco/6_final.def \
 	  build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds \
 	  -- eco/gds.sh nickeline_dcn build/nickeline_dcn_eco build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds

@@ -1,16 +1,17 @@
 include = ["signoff/nickeline_dcn.limits.toml", "signoff/nickeline_dcn.coverage.toml"]
-design = "designs/nickeline_dcn.json"
+design = "designs/nickeline_dcn_eco.json"
 patience = 4
 
 [vars]
 eco = "build/nickeline_dcn_eco"
 kit = "build/kit_update"
 frozen = "build/nickeline_dcn"
+function = "build/nickeline_dcn_function"
 slice_views = "build/dcn_slice_eco"
 slice_report = "build/signoff/dcn_slice_eco/report.json"
 
 [files]
-synth = "$frozen/1_synth.v"
+synth = "$function/1_synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
