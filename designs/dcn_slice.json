@@ -28,23 +28,23 @@
   "bench": {
     "top": "nickeline_dcn_tb",
     "files": [
-      "rtl/dcn_sync.sv",
-      "rtl/dcn_reset_sync.sv",
-      "rtl/dcn_ahb_regs.sv",
-      "rtl/dcn_config_cdc.sv",
-      "rtl/dcn_feature_in.sv",
-      "rtl/dcn_descriptor_in.sv",
-      "rtl/dcn_quantize.sv",
-      "rtl/dcn_sort9.sv",
-      "rtl/dcn_tag_cache.sv",
-      "rtl/dcn_tap_issue.sv",
-      "rtl/dcn_slice_sum.sv",
-      "rtl/dcn_modulate.sv",
-      "rtl/dcn_tap_accumulate.sv",
-      "rtl/dcn_partial_sum.sv",
-      "rtl/dcn_requantize.sv",
-      "rtl/dcn_result_out.sv",
-      "rtl/nickeline_dcn.sv",
+      "build/nickeline_dcn_function/rtl/dcn_sync.sv",
+      "build/nickeline_dcn_function/rtl/dcn_reset_sync.sv",
+      "build/nickeline_dcn_function/rtl/dcn_ahb_regs.sv",
+      "build/nickeline_dcn_function/rtl/dcn_config_cdc.sv",
+      "build/nickeline_dcn_function/rtl/dcn_feature_in.sv",
+      "build/nickeline_dcn_function/rtl/dcn_descriptor_in.sv",
+      "build/nickeline_dcn_function/rtl/dcn_quantize.sv",
+      "build/nickeline_dcn_function/rtl/dcn_sort9.sv",
+      "build/nickeline_dcn_function/rtl/dcn_tag_cache.sv",
+      "build/nickeline_dcn_function/rtl/dcn_tap_issue.sv",
+      "build/nickeline_dcn_function/rtl/dcn_slice_sum.sv",
+      "build/nickeline_dcn_function/rtl/dcn_modulate.sv",
+      "build/nickeline_dcn_function/rtl/dcn_tap_accumulate.sv",
+      "build/nickeline_dcn_function/rtl/dcn_partial_sum.sv",
+      "build/nickeline_dcn_function/rtl/dcn_requantize.sv",
+      "build/nickeline_dcn_function/rtl/dcn_result_out.sv",
+      "build/nickeline_dcn_function/rtl/nickeline_dcn.sv",
       "tb/dcn_bench_pkg.sv",
       "tb/nickeline_dcn_tb.sv"
     ],

@@ -59,8 +59,12 @@ corrected, and the specification describes the corrected design.
      - The configuration and the handshake are cleared only by a joint
        reset. A reset of one domain alone neither creates nor loses a
        command.
-     - ``+test=resets`` (each reset in each cycle of a command handshake),
-       ``+test=joint``
+     - ``+test=joint`` (``hresetn`` in each ``hclk`` cycle after a command,
+       ``core_rst_n`` in each core cycle of a commit, of a commit and load
+       and of the take of a load waiting behind a group, and in steps of
+       0.25 ns around the end of the wait state of a load),
+       ``+test=resets`` (loads pending over each reset, CTRL writes cut by
+       ``hresetn`` at each edge of their transfer)
    * - R5
      - ``core_rst_n`` falls just after an edge with ``feat_valid`` high, and
        a synchronously reset ready still accepts a beat into logic in reset.
@@ -71,8 +75,9 @@ corrected, and the specification describes the corrected design.
        S3 for the final form). The AHB-Lite slave resets synchronously from
        ``hresetn``, which the fabric releases on an ``hclk`` edge.
      - ``+test=resets`` (each reset in mid-traffic, an access in the first
-       cycle after each reset, minimum lengths alone and together from a
-       random start)
+       cycle after each reset, writes of CTRL, SHAPE, REQUANT and BIAS cut
+       by ``hresetn`` at each edge of their transfer), ``+test=joint``
+       (minimum lengths alone and together from a random start)
    * - R6
      - The only asynchronous-reset flop, DFFASRHQNx1, has a single drive,
        which the kit update bans, so the ECO could not reach zero banned

@@ -110,21 +110,24 @@ top's frozen database. The steps are:
 1. Extract the frozen layout with the updated rules and record setup at SS
    and hold at FF (``eco_start.figures``).
 2. Remove the fill and start the incremental global route.
-3. Resize every banned flop to its family's successor, which has the same
+3. At the top, add the gates of the RTL change and move their pins (see `RTL
+   change at the top`_), ahead of the replacements so that these also take
+   any banned cell that the change brings.
+4. Resize every banned flop to its family's successor, which has the same
    pins, with ``swapMaster``.
-4. Replace every banned logic cell by allowed gates of the same function and
+5. Replace every banned logic cell by allowed gates of the same function and
    flavour, on the same nets (table below). A majority cell whose output has
    less than 100 ps of setup slack after the flop resizing takes the fast
    form, the others the compact one.
-5. Time every net from placement, then repair slew and capacitance, setup
+6. Time every net from placement, then repair slew and capacitance, setup
    with a margin of 20 ps and no gate cloning, and hold with a margin of
    3 ps, at both corners. Nets that the replacements create carry no
    extracted parasitics, and a repair on the extracted ones alone took them
    for bare pins (run eco-slice-2).
-6. Lock every cell that is unchanged since the start, legalize, repair setup
+7. Lock every cell that is unchanged since the start, legalize, repair setup
    once more by resizing alone with the cells in their rows, legalize again,
    and unlock.
-7. Remove every signal wire, finish the incremental global route (congestion
+8. Remove every signal wire, finish the incremental global route (congestion
    is allowed there, since its guides are replaced), place the fill, and
    route again as the flow does, with a new global route and up to the
    router's full schedule of 64 passes (round 3 of eco-slice-9 stopped at
@@ -136,18 +139,50 @@ top's frozen database. The steps are:
    with the unchanged wires kept it reported 157,060 markers at 30% of its
    first pass in the slice, and with the clock wires alone kept it stopped
    with DRT-0206.
-8. Write ``6_final.odb``, ``.def`` and ``.v``, then extract with the updated
+9. Write ``6_final.odb``, ``.def`` and ``.v``, then extract with the updated
    rules into ``6_final.spef``.
-9. If setup, hold, slew or capacitance still fails, a new session reads that
+10. If setup, hold, slew or capacitance still fails, a new session reads that
    database and its parasitics, repairs slew and capacitance, gives a
    buffer still over the slew limit the drive of 6, repairs setup by resizing
-   and pin swaps alone with a margin of 30 ps, and repeats steps 6 to 8.
+   and pin swaps alone with a margin of 30 ps, and repeats steps 7 to 9.
    There are at most four rounds (``ECO_ROUNDS``), each in a session of its
    own with a log of its own (``eco_roundN.log``), because a repair on
    extracted parasitics in the session that had estimated them from
    placement stopped with EST-0104 (run eco-slice-5).
 
 ``eco/gds.sh`` streams the GDS as ``flow/gds.sh`` does.
+
+RTL change at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top carries one RTL change, ``eco/command_reset.patch`` (run
+eco-function-1). ``make function-rtl`` applies it to a copy of ``rtl/`` in
+``build/nickeline_dcn_function/rtl``, and ``make function-synth`` synthesizes
+that copy with the flow's synthesis script into
+``build/nickeline_dcn_function/1_synth.v``. No tool computes the gates that
+take a laid-out netlist to a new synthesis, so ``eco/function_patch.py``
+(``make function-patch``) finds them:
+
+#. Both netlists are simulated on 65,536 random patterns of their inputs,
+   register states and macro outputs, matched by name, with ``scan_en`` and
+   ``test_mode`` at 0. Each block of 4,096 patterns leans each input towards
+   0 or 1, so that wide conditions such as a take during the core reset
+   occur.
+#. From the D pin of each register whose next state differs, the two
+   netlists are followed back together, through buffers, while the driving
+   cells have the same function. Where the functions part, the synthesis's
+   cone is copied down to nets whose values some net of the layout already
+   carries, and the layout's pin moves to the copy. A buffer tree whose loads
+   mostly move is moved whole at its root.
+#. The patched layout netlist is simulated again on two new sets of patterns
+   and must agree with the synthesis at every register and output, else the
+   step fails. Left out a group of 12 moves, it reported 360 registers that
+   differ.
+
+``eco/function.tcl`` adds the cells at the centre of the cells they connect,
+moves the pins and removes the cells that then drive nothing. Sign-off of the
+ECO database reads the patched RTL (``designs/nickeline_dcn_eco.json``) and
+proves the layout equal to the patched synthesis.
 
 ================================  =============================================
 Banned function                   Replacement

@@ -991,4 +991,7 @@ scale's Booth digits ahead of the requantizer. From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and is
 recorded with that reason in ``runs/``. The testbench, constraints and flow
 are not frozen, and an ECO changes the frozen RTL only through a patch in
-``eco/`` that ``make`` applies to a copy.
+``eco/`` that ``make`` applies to a copy. The top's ECO carries one such
+patch, ``eco/command_reset.patch``, which qualifies the register write
+enables with ``hresetn`` and makes a core reset return a take whose
+acknowledge has not left (run eco-function-1).

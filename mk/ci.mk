@@ -31,13 +31,14 @@ ci:
 ci-function-top: function-rtl
 	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_top
 
-ci-function-slice:
+# The slice's bench runs inside the top as it stands, with the patch in eco/.
+ci-function-slice: function-rtl
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_slice
 
 ci-mutants-top: function-rtl
 	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_top_mutants
 
-ci-mutants-slice:
+ci-mutants-slice: function-rtl
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_slice_mutants
 
 ci-early-slice:

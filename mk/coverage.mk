@@ -3,5 +3,5 @@
 ci-coverage-top: function-rtl
 	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only coverage --out $(CI_OUT)/ci_nickeline_dcn_coverage
 
-ci-coverage-slice:
+ci-coverage-slice: function-rtl
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only coverage --out $(CI_OUT)/ci_dcn_slice_coverage

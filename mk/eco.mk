@@ -1,8 +1,10 @@
 # the late kit update and the ECO that closes each level on it
 # Each level's ECO starts from its frozen 6_final.odb and writes build/LEVEL_eco; the top reads
 # the slice's ECO views from build/dcn_slice_eco.
-# The recorded ECO runs used 7 threads, and a run repeats exactly only at the same count.
+# A run repeats exactly only at the same thread count: the slice's recorded ECO runs used 7, the
+# top's 10.
 ECO_THREADS ?= 7
+ECO_TOP_THREADS ?= 10
 RUN_ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_DIR = build/kit_update
@@ -12,8 +14,9 @@ KIT_FILES = $(KIT_DIR)/banned.tcl $(KIT_DIR)/banned.tsv $(KIT_DIR)/setRC.tcl $(K
 ECO_FILES = eco/eco.tcl eco/replace.tcl eco/state.tcl eco/route.tcl eco/function.tcl
 ECO_ROUNDS ?= 4
 # one session a round, each with a log of its own beside the stage's
-RUN_ECO_ROUNDS = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do \
-  ECO_ROUND=$$round $(RUN_ECO_OPENROAD) -log build/$${LEVEL}_eco/eco_round$$round.log eco/eco.tcl || exit 1; done'
+eco_rounds = sh -c 'for round in $$(seq $(ECO_ROUNDS)); do \
+  ECO_ROUND=$$round $(OPENROAD) -no_init -no_splash -exit -threads $(1) -log build/$${LEVEL}_eco/eco_round$$round.log \
+  eco/eco.tcl || exit 1; done'
 ECO_CHANGES_DIR = build/eco
 
 .PHONY: kit-update eco-replace-test eco-slice eco-top signoff-eco-slice signoff-eco-top eco-changes eco-changes-slice eco-changes-top
@@ -28,7 +31,7 @@ eco-replace-test: kit-update
 # slice: ECO, GDS and the views for the top, one corner a session
 eco-slice: kit-update final-slice
 	LEVEL=dcn_slice $(STAGE) build/dcn_slice_eco/6_final.odb $(ECO_FILES) $(dcn_slice_FILES) $(dcn_slice_SDC) \
-	  $(KIT_FILES) build/dcn_slice/6_final.odb -- $(RUN_ECO_ROUNDS)
+	  $(KIT_FILES) build/dcn_slice/6_final.odb -- $(call eco_rounds,$(ECO_THREADS))
 	$(STAGE) build/dcn_slice_eco/6_final.gds eco/gds.sh build/dcn_slice_eco/6_final.def -- eco/gds.sh dcn_slice build/dcn_slice_eco
 	for corner in slow typical fast; do \
 	  CORNER=$$corner LEVEL=dcn_slice $(STAGE) build/dcn_slice_eco/dcn_slice_$$corner.lib eco/abstract.tcl $(dcn_slice_FILES) \
@@ -65,7 +68,7 @@ function-patch: function-synth final-top
 eco-top: eco-slice final-top function-patch
 	LEVEL=nickeline_dcn ECO_FUNCTION_PATCH=$(FUNCTION_DIR)/function_patch.tcl $(STAGE) build/nickeline_dcn_eco/6_final.odb \
 	  $(ECO_FILES) $(nickeline_dcn_FILES) $(nickeline_dcn_SDC) $(KIT_FILES) $(ECO_SLICE_VIEWS) \
-	  $(FUNCTION_DIR)/function_patch.tcl build/nickeline_dcn/6_final.odb -- $(RUN_ECO_ROUNDS)
+	  $(FUNCTION_DIR)/function_patch.tcl build/nickeline_dcn/6_final.odb -- $(call eco_rounds,$(ECO_TOP_THREADS))
 	$(STAGE) build/nickeline_dcn_eco/6_final.gds eco/gds.sh build/nickeline_dcn_eco/6_final.def \
 	  build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds \
 	  -- eco/gds.sh nickeline_dcn build/nickeline_dcn_eco build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds
@@ -85,7 +88,7 @@ eco-changes: eco-top
 	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes.txt $(ECO_SLICE_LEVEL) $(ECO_TOP_LEVEL)
 
 # sign-off of each ECO level, then the project's change count, both run whatever the first gave
-signoff-eco-slice: eco-slice
+signoff-eco-slice: eco-slice function-rtl
 	@status=0; \
 	$(SIGNOFF) run signoff/dcn_slice_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/dcn_slice_eco || status=1; \
 	$(ECO_CHANGES) --output $(ECO_CHANGES_DIR)/eco_changes_slice.txt $(ECO_SLICE_LEVEL) || status=1; \

@@ -2,7 +2,7 @@
 # The command's verdict and each project check are printed in turn, and the target fails when
 # any of them did, after all have run.
 SIGNOFF_STEPS := signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks \
-  eco-replace-test signoff-eco-slice signoff-eco-top hierarchy-checks-eco
+  eco-replace-test signoff-eco-slice signoff-eco-top hierarchy-checks-eco xprop-eco
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
@@ -13,7 +13,7 @@ signoff:
 	echo "failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
 
-signoff-slice: gds-slice
+signoff-slice: gds-slice function-rtl
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/dcn_slice
 
 signoff-top: gds-top

@@ -300,6 +300,11 @@ package dcn_bench_pkg;
     bit started;
     bit aborted;
     bit done;
+    bit retake;
+    bit may_drop;
+    longint take_deadline;
+    realtime ready_time;
+    realtime reset_time;
     int weights_accepted;
     int window_accepted;
     int desc_accepted;
@@ -915,6 +920,7 @@ package dcn_bench_pkg;
     bit check_data;
     logic [31:0] expect_data;
     bit error;
+    bit cut;
     logic [31:0] rdata;
     longint taken;
     longint ended;
@@ -925,6 +931,17 @@ package dcn_bench_pkg;
 
     static dcn_config_t writable;
     static bit ctrl_expect_error = 0;
+
+    static function string register_name(logic [11:0] addr);
+      case (addr)
+        ADDR_CTRL: return "CTRL";
+        ADDR_STATUS: return "STATUS";
+        ADDR_SHAPE: return "SHAPE";
+        ADDR_REQUANT: return "REQUANT";
+        ADDR_BIAS0, ADDR_BIAS0 + 12'h4, ADDR_BIAS0 + 12'h8, ADDR_BIAS0 + 12'hC: return $sformatf("BIAS%0d", (addr - ADDR_BIAS0) >> 2);
+        default: return $sformatf("%03h", addr);
+      endcase
+    endfunction
 
     static function logic [31:0] register_value(logic [11:0] addr);
       case (addr)
@@ -947,6 +964,7 @@ package dcn_bench_pkg;
       t.wdata = wdata;
       t.hold = 0;
       t.error = 0;
+      t.cut = 0;
       t.rdata = 32'd0;
       t.check_data = 0;
       t.expect_data = 32'd0;

@@ -85,6 +85,12 @@ module nickeline_dcn_tb;
 
   string test_name = "workload";
   int seed = 1;
+  int section = 0;
+
+  // +section=N runs section N of a test alone
+  function automatic bit section_on(int number);
+    return section == 0 || section == number;
+  endfunction
 
   function automatic void finish_bench();
     bench_log::finish();
@@ -130,12 +136,17 @@ module nickeline_dcn_tb;
     end
   end
 
+  realtime core_edge_time = 0;
+  realtime hclk_edge_time = 0;
+
   always @(posedge core_clk) begin
     core_edges <= core_edges + 1;
+    core_edge_time = $realtime;
   end
 
   always @(posedge hclk) begin
     hclk_edges <= hclk_edges + 1;
+    hclk_edge_time = $realtime;
   end
 
   // core reset synchronizer as the port sees it
@@ -148,6 +159,10 @@ module nickeline_dcn_tb;
   longint min_take_edge = 0;
   realtime core_reset_assert_time = 0;
   int core_reset_count = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_assert_time = $realtime;
+  end
 
   // streams
 
@@ -267,6 +282,84 @@ module nickeline_dcn_tb;
     $display("NOTE group %0d (%s) abandoned: %s", g.id, g.label, why);
   endfunction
 
+  // the sources put the beats of a group that runs again back in front, after their own pop
+  dcn_group feat_requeue [$];
+  dcn_group desc_requeue [$];
+
+  function automatic void requeue_features(dcn_group g);
+    beat_t kept [$];
+    for (int b = 0; b < g.weight_beats(); b++) begin
+      kept.push_back('{g.weight_beat(b), g.id, KIND_WEIGHT, b});
+    end
+    foreach (g.window[i]) begin
+      kept.push_back('{g.window[i], g.id, KIND_WINDOW, i});
+    end
+    foreach (feat_queue[i]) begin
+      if (feat_queue[i].gid != g.id) begin
+        kept.push_back(feat_queue[i]);
+      end
+    end
+    feat_queue = kept;
+    feat_offer = 0;
+  endfunction
+
+  function automatic void requeue_descriptors(dcn_group g);
+    descriptor_t kept [$];
+    foreach (g.desc[i]) begin
+      kept.push_back('{g.desc[i], g.id, i});
+    end
+    foreach (desc_queue[i]) begin
+      if (desc_queue[i].gid != g.id) begin
+        kept.push_back(desc_queue[i]);
+      end
+    end
+    desc_queue = kept;
+    desc_offer = 0;
+  endfunction
+
+  // a load must run from its first beat after the guard
+  function automatic void restart_group(dcn_group g, bit may_drop);
+    expect_t kept [$];
+    foreach (expect_queue[i]) begin
+      if (expect_queue[i].gid != g.id) begin
+        kept.push_back(expect_queue[i]);
+      end
+    end
+    expect_queue = kept;
+    g.started = 0;
+    g.weights_accepted = 0;
+    g.window_accepted = 0;
+    g.desc_accepted = 0;
+    g.results_seen = 0;
+    g.retake = 1;
+    g.may_drop = may_drop;
+    g.reset_time = core_reset_assert_time;
+    g.take_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
+    feat_requeue.push_back(g);
+    desc_requeue.push_back(g);
+    if (may_drop) begin
+      $display("NOTE group %0d (%s) to run again or be abandoned: core_rst_n fell %0.3f ns after its feat_ready rose", g.id, g.label, core_reset_assert_time - g.ready_time);
+    end else begin
+      $display("NOTE group %0d (%s) to run again: core_rst_n fell %0.3f ns before its feat_ready rose", g.id, g.label, g.ready_time - core_reset_assert_time);
+    end
+  endfunction
+
+  // A load whose feat_ready had not risen when core_rst_n fell is kept, and one cut within a core
+  // cycle after the rise may run again or be dropped. Either must raise feat_ready within this many
+  // cycles after the guard, which leaves room for the take and the commit ahead of the load.
+  localparam int RETAKE_CYCLES = 16;
+
+  function automatic void retake_overdue(dcn_group g);
+    if (g.may_drop) begin
+      abort_group(g, "core reset within a cycle after its feat_ready rose, not taken again");
+    end else begin
+      report_error($sformatf("load of group %0d (%s) lost: core_rst_n fell at %0.3f ns before its feat_ready rose (CTRL write at %0.3f ns), and feat_ready stayed low for %0d cycles after the guard",
+                             g.id, g.label, g.reset_time, g.load_time, RETAKE_CYCLES));
+      abort_group(g, "load lost");
+    end
+    purge_aborted();
+  endfunction
+
   // reset_n of the core falls at edge e3, and only results due by edge e3 + 1 still leave
   function automatic void core_reset_asserted(longint e3);
     expect_t kept [$];
@@ -281,22 +374,47 @@ module nickeline_dcn_tb;
     foreach (group_list[i]) begin
       dcn_group g;
       g = group_list[i];
-      if (!g.load_issued || g.done || g.aborted || !g.started) begin
+      if (!g.load_issued || g.done || g.aborted) begin
+        continue;
+      end
+      if (!g.started) begin
+        g.retake = 1;
+        g.reset_time = core_reset_assert_time;
+        g.take_deadline = 64'h7FFF_FFFF_FFFF_FFFF;
         continue;
       end
       if (g.desc_accepted == g.pixels() && g.last_desc_edge + LATENCY <= cut) begin
         continue;
       end
-      abort_group(g, "core reset");
+      if (core_reset_assert_time < g.ready_time) begin
+        restart_group(g, 0);
+      end else if (core_reset_assert_time <= g.ready_time + core_period) begin
+        restart_group(g, 1);
+      end else begin
+        abort_group(g, "core reset");
+      end
     end
     purge_aborted();
     last_desc_edge = -1000;
     macro_reset_asserted(e3);
   endfunction
 
+  // loads that wait over the reset, written before or during it
   function automatic void core_reset_released(longint f3);
     min_take_edge = f3 + 32;
     macro_quiet_until = f3 + 8;
+    foreach (group_list[i]) begin
+      dcn_group g;
+      g = group_list[i];
+      if (!g.load_issued || g.done || g.aborted || g.started) begin
+        continue;
+      end
+      if (!g.retake) begin
+        g.retake = 1;
+        g.reset_time = core_reset_assert_time;
+      end
+      g.take_deadline = min_take_edge + RETAKE_CYCLES;
+    end
   endfunction
 
   always @(posedge core_clk) begin
@@ -331,6 +449,9 @@ module nickeline_dcn_tb;
     if (feat_purge) begin
       purge_features();
     end
+    while (feat_requeue.size() > 0) begin
+      requeue_features(feat_requeue.pop_front());
+    end
     if (feat_queue.size() == 0) begin
       feat_offer = 0;
     end else if (feat_gap_left > 0) begin
@@ -358,6 +479,9 @@ module nickeline_dcn_tb;
     end
     if (desc_purge) begin
       purge_descriptors();
+    end
+    while (desc_requeue.size() > 0) begin
+      requeue_descriptors(desc_requeue.pop_front());
     end
     if (desc_queue.size() == 0) begin
       desc_offer = 0;
@@ -790,6 +914,9 @@ module nickeline_dcn_tb;
     end
   endfunction
 
+  bit stray_ready = 0;
+  string cut_note = "";
+
   always @(negedge core_clk) begin
     longint e;
     dcn_group active;
@@ -808,10 +935,23 @@ module nickeline_dcn_tb;
       end
       active = current_group();
       if ((feat_ready === 1'b1 || desc_ready === 1'b1) && active == null) begin
-        report_error($sformatf("ready high with no weight load commanded (feat_ready=%b desc_ready=%b)", feat_ready, desc_ready));
+        if (!stray_ready) begin
+          report_error($sformatf("ready high with no weight load commanded (feat_ready=%b desc_ready=%b)%s", feat_ready, desc_ready,
+                                 (cut_note == "") ? "" : {", after the ", cut_note}));
+        end
+        stray_ready = 1;
+      end else begin
+        stray_ready = 0;
       end
       if (feat_ready === 1'b1 && active != null) begin
+        if (!active.started) begin
+          active.ready_time = core_edge_time;
+        end
         active.started = 1;
+        active.retake = 0;
+      end
+      if (active != null && active.retake && !active.started && e > active.take_deadline) begin
+        retake_overdue(active);
       end
       if (desc_ready === 1'b1 && active != null && active.started && active.weights_accepted < active.weight_beats()) begin
         report_error($sformatf("desc_ready high during the weight load of group %0d", active.id));
@@ -910,6 +1050,9 @@ module nickeline_dcn_tb;
   ahb_t ahb_list [$];
   bit ahb_busy = 0;
 
+  // at the negedge before the edge that ends the address phase of a CTRL write
+  event ctrl_write_taken;
+
   function automatic ahb_t transfer(bit write, logic [11:0] addr, logic [31:0] wdata = 32'd0,
                                     logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10, bit sel = 1);
     return register_model::transfer(write, addr, wdata, size, trans, sel);
@@ -932,7 +1075,7 @@ module nickeline_dcn_tb;
     end
     if (!load_group.load_issued) begin
       load_group.load_issued = 1;
-      load_group.load_time = $realtime;
+      load_group.load_time = hclk_edge_time;
     end
   endfunction
 
@@ -981,13 +1124,21 @@ module nickeline_dcn_tb;
             hready_low = 1'b1;
             ahb_list[a].hold--;
           end
+          if (ahb_list[a].sel && ahb_list[a].trans[1] && hresetn !== 1'b1) begin
+            bench_stop("ahb transfer during hresetn");
+          end
         end else begin
           drive_idle_bus();
         end
         hwdata = (d >= 0 && ahb_list[d].write) ? ahb_list[d].wdata : rand32();
         @(negedge hclk);
+
+        // hresetn ends the transfers on the bus, and the rest of the list is dropped
         if (hresetn !== 1'b1) begin
-          bench_stop("ahb transfer during hresetn");
+          for (int i = (d >= 0) ? d : a; i < ahb_list.size(); i++) begin
+            ahb_list[i].cut = 1;
+          end
+          break;
         end
         wait_ended = d >= 0 && hreadyout === 1'b0 && hresp === 1'b0;
         if (d >= 0 && hreadyout === 1'b1) begin
@@ -1006,6 +1157,9 @@ module nickeline_dcn_tb;
           if (ahb_list[a].sel && ahb_list[a].trans[1]) begin
             ahb_list[a].taken = hclk_edges;
             d = a;
+            if (ahb_list[a].write && ahb_list[a].addr == ADDR_CTRL) begin
+              -> ctrl_write_taken;
+            end
           end
           a++;
         end
@@ -1023,7 +1177,7 @@ module nickeline_dcn_tb;
     for (int i = 0; i < ahb_list.size(); i++) begin
       ahb_t behind;
       string message;
-      if (ahb_list[i].taken < 0) begin
+      if (ahb_list[i].taken < 0 || ahb_list[i].cut) begin
         continue;
       end
       behind = transfer(0, ADDR_STATUS, 32'd0, 3'd2, 2'b00);
@@ -1090,8 +1244,25 @@ module nickeline_dcn_tb;
     end
   endtask
 
-  // one command; the load is for the oldest group not yet loaded
+  function automatic bit retake_open();
+    foreach (group_list[i]) begin
+      if (group_list[i].retake && !group_list[i].started && !group_list[i].aborted && !group_list[i].done) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // one command, whose load is for the oldest group not yet loaded, once any load left open by a core reset is settled
   task automatic command(bit commit, bit load, dcn_group group = null);
+    longint deadline;
+    deadline = core_edges + 4000;
+    while (retake_open()) begin
+      @(posedge core_clk);
+      if (core_edges > deadline) begin
+        bench_stop("bench: a load kept over a core reset is still open");
+      end
+    end
     wait_status(STATUS_CMD_PENDING | STATUS_CLEAR_PENDING, 0, 4000, "no command pending");
     register_model::ctrl_expect_error = 0;
     if (load) begin
@@ -1246,7 +1417,6 @@ module nickeline_dcn_tb;
     @(posedge core_clk);
     #(core_drive);
     core_rst_n = 1'b0;
-    core_reset_assert_time = $realtime;
     core_reset_count++;
     repeat (cycles) @(posedge core_clk);
     #(core_drive);
@@ -1262,7 +1432,6 @@ module nickeline_dcn_tb;
       bench_stop("bench: a test-mode core reset without test_mode or without the high feat_ready it checks");
     end
     core_rst_n = 1'b0;
-    core_reset_assert_time = $realtime;
     core_reset_count++;
     @(posedge core_clk);
     #(core_drive);
@@ -1337,8 +1506,15 @@ module nickeline_dcn_tb;
   int overlap_rounds = 3;
   int hclk_offsets = 12;
   int commit_offsets = 28;
-  int load_offsets = 16;
+  int load_offsets = 21;
+  int take_first = 31;
+  int take_offsets = 12;
+  real wait_end_first = -0.75;
+  real wait_end_step = 0.25;
+  int wait_end_steps = 13;
   int release_rounds = 6;
+  int cut_registers = 4;
+  int cut_cases = 4;
   int register_rounds = 4;
   int read_age_tiles = 240;
   int clear_tiles = 8;
@@ -1608,7 +1784,8 @@ module nickeline_dcn_tb;
     ahb_run(1);
   endtask
 
-  task automatic test_resets();
+  // each reset alone in mid-traffic, with loads pending and commands written during it
+  task automatic resets_in_traffic();
     dcn_group g [10];
     dcn_config_t spare;
 
@@ -1755,6 +1932,151 @@ module nickeline_dcn_tb;
     test_mode = 1'b0;
   endtask
 
+  // Edge 1 of a write ends its address phase, and edge 2 ends the wait state of CTRL and SHAPE or
+  // the data phase of the others, which is where the write acts.
+  function automatic string cut_edge_name(logic [11:0] addr, int cut_edge);
+    bit waits;
+    waits = register_model::wait_state(1'b1, addr, 3'd2);
+    case (cut_edge)
+      1: return "the end of its address phase";
+      2: return waits ? "the end of its wait state" : "the end of its data phase";
+      default: return waits ? "the end of its data phase" : "the edge after its data phase";
+    endcase
+  endfunction
+
+  // one write with a STATUS read right behind it, and hresetn low from edge cut_edge on for low_cycles edges
+  task automatic cut_write(logic [11:0] addr, logic [31:0] value, int cut_edge, int low_cycles, dcn_group g);
+    dcn_config_t kept;
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit acts;
+    string name;
+    string outcome;
+    acts = cut_edge > 2;
+    name = register_model::register_name(addr);
+    kept = register_model::writable;
+    cut_note = $sformatf("%s write of %08h cut by hresetn at %s", name, value, cut_edge_name(addr, cut_edge));
+    ahb_list.delete();
+    ahb_list.push_back(transfer(1, addr, value));
+    ahb_list.push_back(transfer(0, ADDR_STATUS));
+    if (!acts) begin
+      register_model::writable = kept;
+    end
+    if (addr == ADDR_CTRL && acts) begin
+      enqueue_group(g);
+      load_group = g;
+    end
+    @(posedge hclk);
+    #(hclk_drive);
+    fork
+      ahb_run(1);
+      begin
+        #(0.1 + (cut_edge - 1) * hclk_period);
+        hresetn = 1'b0;
+        repeat (low_cycles) @(posedge hclk);
+        #(hclk_drive);
+        hresetn = 1'b1;
+      end
+    join
+    load_group = null;
+    if (addr == ADDR_CTRL && acts && g.load_issued) begin
+      applied_cfg = register_model::writable;
+      next_load_id = g.id + 1;
+    end
+
+    // a command made by the write has raised feat_ready by now
+    wait_core(40);
+    if (addr == ADDR_CTRL && acts) begin
+      if (!g.started) begin
+        report_error({cut_note, " was lost: feat_ready stayed low"});
+        abort_group(g, "command lost");
+        purge_aborted();
+      end
+      wait_done(g);
+    end else begin
+      ahb_read(ADDR_STATUS, status);
+      if ((status & 32'hF) != 0) begin
+        report_error({cut_note, $sformatf(" took effect: STATUS %08h", status)});
+        core_reset(8);
+        wait_core(40);
+        wait_status(32'hF, 32'h0, 200, "idle after the stray command");
+      end
+    end
+
+    // register read back, and put back when it is wrong
+    if (addr != ADDR_CTRL) begin
+      ahb_list.delete();
+      ahb_list.push_back(transfer(0, addr));
+      ahb_list[0].check_data = 0;
+      ahb_run();
+      expected = register_model::register_value(addr);
+      outcome = acts ? "was lost" : "took effect";
+      if (ahb_list[0].rdata !== expected) begin
+        report_error({cut_note, $sformatf(" %s: %s reads %08h, expected %08h", outcome, name, ahb_list[0].rdata, expected)});
+        ahb_write(addr, expected);
+      end
+    end
+    cut_note = "";
+
+    // the command handshake still works
+    if (addr == ADDR_CTRL && !acts) begin
+      enqueue_group(g);
+      command(1, 1, g);
+      wait_done(g);
+    end
+  endtask
+
+  // writes cut by hresetn at each edge of their transfer, with the engine idle
+  task automatic resets_cut_writes();
+    logic [11:0] targets [4] = '{ADDR_CTRL, ADDR_SHAPE, ADDR_REQUANT, ADDR_BIAS0};
+    int cuts [4] = '{1, 2, 2, 3};
+    int lengths [4] = '{3, 2, 3, 2};
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    wait_status(32'hF, 32'h0, 200, "idle before the cut writes");
+    for (int t = 0; t < cut_registers; t++) begin
+      for (int k = 0; k < cut_cases; k++) begin
+        logic [11:0] addr;
+        logic [31:0] value;
+        dcn_group g;
+        addr = targets[t];
+        g = null;
+        case (addr)
+          ADDR_CTRL: begin
+            g = new_group(random_shape(1, 1, 1), stimulus_mixed(), $sformatf("CTRL write cut at edge %0d", cuts[k]));
+            configure(g.cfg);
+            value = 32'h0000_0003;
+          end
+          ADDR_SHAPE: begin
+            do begin
+              value = shape_word(random_shape(rand_range(1, 128), rand_range(1, 7), rand_range(1, 4096)));
+            end while (value == register_model::register_value(addr));
+          end
+          default: begin
+            if (addr == ADDR_BIAS0) begin
+              addr = ADDR_BIAS0 + 12'(4 * k);
+            end
+            do begin
+              value = rand32();
+            end while ((value & ((addr == ADDR_REQUANT) ? REQUANT_MASK : 32'hFFFF_FFFF)) == register_model::register_value(addr));
+          end
+        endcase
+        cut_write(addr, value, cuts[k], lengths[k], g);
+      end
+    end
+    check_registers();
+    expect_status(32'hF, 32'h0, "idle after the cut writes");
+  endtask
+
+  task automatic test_resets();
+    if (section_on(1)) begin
+      resets_in_traffic();
+    end
+    if (section_on(2)) begin
+      resets_cut_writes();
+    end
+  endtask
+
   // resets at their minimum lengths, alone and together, and in each cycle of a command handshake
 
   function automatic dcn_config_t small_shape();
@@ -1873,12 +2195,10 @@ module nickeline_dcn_tb;
     $display("NOTE core_rst_n released at %0.3f ns, hresetn fell at %0.3f ns", release_time, fall);
   endtask
 
-  task automatic test_joint();
+  // random start, then each reset alone at its minimum length and both together
+  task automatic joint_random_starts();
     dcn_group running;
     dcn_group pending;
-    dcn_group g;
-
-    // random start, then each reset alone at its minimum length and both together
     for (int round = 0; round < start_rounds; round++) begin
       random_start(running, pending);
       case (round)
@@ -1905,8 +2225,10 @@ module nickeline_dcn_tb;
       check_registers();
       probe_config($sformatf("after reset round %0d", round));
     end
+  endtask
 
-    // both resets at their minimum lengths with an overlap too short to promise a joint clear
+  // both resets at their minimum lengths with an overlap too short to promise a joint clear
+  task automatic joint_short_overlaps();
     for (int round = 0; round < overlap_rounds; round++) begin
       configure(small_shape());
       command(1, 0);
@@ -1921,8 +2243,11 @@ module nickeline_dcn_tb;
       settle_either(0);
       probe_config($sformatf("after short overlap %0d", round));
     end
+  endtask
 
-    // hresetn in each hclk cycle after a commit and load command
+  // hresetn in each hclk cycle after a commit and load command
+  task automatic joint_hresetn_after_command();
+    dcn_group g;
     feat_stall_percent = 0;
     desc_stall_percent = 0;
     for (int offset = 0; offset < hclk_offsets; offset++) begin
@@ -1940,8 +2265,11 @@ module nickeline_dcn_tb;
       wait_status(32'hF, 32'h0, 100, "idle after the handshake");
       check_registers();
     end
+  endtask
 
-    // core reset at each core cycle around a commit
+  // core reset at each core cycle around a commit
+  task automatic joint_core_reset_in_commit();
+    dcn_group g;
     for (int offset = 0; offset < commit_offsets; offset++) begin
       g = new_group(random_shape(1 + offset % 4, 1, 1), stimulus_mixed(), $sformatf("core reset %0d cycles into the commit", offset));
       configure(g.cfg);
@@ -1959,10 +2287,12 @@ module nickeline_dcn_tb;
       command(0, 1, g);
       wait_done(g);
     end
+  endtask
 
-    // core reset at each core cycle around a commit and load
+  // core reset at each core cycle around a commit and load, until after its feat_ready rose
+  task automatic joint_core_reset_in_load();
+    dcn_group g;
     for (int offset = 0; offset < load_offsets; offset++) begin
-      logic [31:0] status;
       g = new_group(random_shape(2 + offset % 3, 1, 1), stimulus_mixed(), $sformatf("core reset %0d cycles into the load", offset));
       configure(g.cfg);
       enqueue_group(g);
@@ -1974,27 +2304,16 @@ module nickeline_dcn_tb;
           core_reset(8);
         end
       join
-      wait_core(80);
+      wait_done(g);
       wait_status(STATUS_CMD_PENDING, 0, 200, "load taken");
-      if (!g.started && !g.aborted) begin
-        wait_core(40);
-      end
-      if (!g.started && !g.aborted) begin
-        // a load cut by the reset before its ready rose is legal only if it was written before the reset
-        if (g.load_time > core_reset_assert_time + 3 * core_period) begin
-          report_error($sformatf("load written at %0.3f ns after the core reset at %0.3f ns was lost", g.load_time, core_reset_assert_time));
-        end
-        abort_group(g, "load cut by the core reset before its ready rose");
-        purge_aborted();
-      end
       if (g.aborted) begin
         probe_config($sformatf("reloaded after core reset %0d", offset));
-      end else begin
-        wait_done(g);
       end
     end
+  endtask
 
-    // core_rst_n released just before hresetn falls, after an odd number of commands
+  // core_rst_n released just before hresetn falls, after an odd number of commands
+  task automatic joint_release_before_hresetn();
     for (int round = 0; round < release_rounds; round++) begin
       real gaps [6] = '{1.0, 1.0, 1.0, 0.4, 2.0, 3.3};
       for (int i = 0; i < 1 + 2 * (round % 2); i++) begin
@@ -2006,6 +2325,111 @@ module nickeline_dcn_tb;
       release_before_hreset(gaps[round], 2 + round % 2);
       settle_either(0);
       probe_config($sformatf("after release before hresetn %0d", round));
+    end
+  endtask
+
+  // core_rst_n falls just after the given core edge
+  task automatic core_reset_at(longint edge_number, int cycles);
+    while (core_edges < edge_number - 1) begin
+      @(negedge core_clk);
+    end
+    if (core_edges >= edge_number) begin
+      bench_stop($sformatf("bench: core reset due after edge %0d, now at edge %0d", edge_number, core_edges));
+    end
+    core_reset(cycles);
+  endtask
+
+  // core reset at each core cycle around the take of a load that waits behind a one-pixel group,
+  // from before that group's result to after the waiting group's feat_ready rose
+  task automatic joint_core_reset_at_take();
+    feat_stall_percent = 0;
+    desc_stall_percent = 0;
+    for (int offset = 0; offset < take_offsets; offset++) begin
+      dcn_group running;
+      dcn_group waiting;
+      int after;
+      after = take_first + offset;
+      running = new_group(random_shape(1, 1, 1), stimulus_mixed(), "ends at the core reset");
+      waiting = new_group(random_shape(1 + offset % 2, 1, 1), stimulus_mixed(), $sformatf("core reset %0d cycles after the last pixel of the group ahead", after));
+      enqueue_group(running);
+      enqueue_group(waiting);
+      desc_hold = 1;
+      configure(running.cfg);
+      command(1, 1, running);
+      configure(waiting.cfg);
+      command(1, 1, waiting);
+      expect_status(STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, STATUS_CMD_PENDING | STATUS_GROUP_ACTIVE, "load waiting behind a running group");
+      desc_hold = 0;
+      wait_pixels(running, 1);
+      core_reset_at(running.last_desc_edge + after, 10);
+      wait_done(running);
+      wait_done(waiting);
+      wait_status(STATUS_CMD_PENDING, 0, 200, "waiting load taken or dropped");
+    end
+  endtask
+
+  // a time moved off the core edges by a few picoseconds, so that the bench and the synchronizer sample alike
+  function automatic realtime clear_of_core_edge(realtime t);
+    longint offset;
+    offset = (longint'(t * 1000.0) - core_first_edge_ps) % core_period_ps;
+    if (offset < 3 || offset > core_period_ps - 3) begin
+      return t + 0.006;
+    end
+    return t;
+  endfunction
+
+  // core reset at sub-cycle steps around the edge that ends the wait state of a commit and load on an idle engine
+  task automatic joint_core_reset_at_wait_end();
+    dcn_group g;
+    for (int step = 0; step < wait_end_steps; step++) begin
+      real offset;
+      offset = wait_end_first + wait_end_step * step;
+      g = new_group(random_shape(1, 1, 1), stimulus_mixed(), $sformatf("core reset %0.3f ns from the end of its wait state", offset));
+      configure(g.cfg);
+      enqueue_group(g);
+      fork
+        command(1, 1, g);
+        begin
+          realtime fall;
+          @(ctrl_write_taken);
+          fall = clear_of_core_edge(hclk_edge_time + 2 * hclk_period + offset);
+          #(fall - $realtime);
+          core_rst_n = 1'b0;
+          core_reset_count++;
+          repeat (10) @(posedge core_clk);
+          #(core_drive);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_done(g);
+      wait_status(STATUS_CMD_PENDING, 0, 200, "load taken after the core reset");
+    end
+  endtask
+
+  task automatic test_joint();
+    if (section_on(1)) begin
+      joint_random_starts();
+    end
+    if (section_on(2)) begin
+      joint_short_overlaps();
+    end
+    if (section_on(3)) begin
+      joint_hresetn_after_command();
+    end
+    if (section_on(4)) begin
+      joint_core_reset_in_commit();
+    end
+    if (section_on(5)) begin
+      joint_core_reset_in_load();
+    end
+    if (section_on(6)) begin
+      joint_release_before_hresetn();
+    end
+    if (section_on(7)) begin
+      joint_core_reset_at_take();
+    end
+    if (section_on(8)) begin
+      joint_core_reset_at_wait_end();
     end
   endtask
   // ahb-lite slave
@@ -2346,14 +2770,10 @@ module nickeline_dcn_tb;
 
   task automatic test_protocol();
     int section_start [6] = '{ROUND_READ_AGE, ROUND_OVERWRITE, ROUND_DESC_GATE, ROUND_CACHE_CLEAR, ROUND_FEW_TAGS, protocol_rounds};
-    int section;
     int first;
     int last;
     dcn_group g;
 
-    // one section alone with +section=1 to 5
-    section = 0;
-    void'($value$plusargs("section=%d", section));
     first = (section >= 1 && section <= 5) ? section_start[section - 1] : 0;
     last = (section >= 1 && section <= 5) ? section_start[section] : protocol_rounds;
 
@@ -2408,6 +2828,7 @@ module nickeline_dcn_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("section=%d", section));
     bench_log::run = $sformatf("%s/seed %0d", test_name, seed);
     rng_seed(seed + 7919 * test_name.len());
     core_period_ps = longint'(core_period * 1000.0);
