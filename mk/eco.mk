@@ -2,9 +2,9 @@
 # Each level's ECO starts from its frozen 6_final.odb and writes build/LEVEL_eco; the top reads
 # the slice's ECO views from build/dcn_slice_eco.
 # A run repeats exactly only at the same thread count: the slice's recorded ECO runs used 7, the
-# top's 10.
+# top's 12.
 ECO_THREADS ?= 7
-ECO_TOP_THREADS ?= 10
+ECO_TOP_THREADS ?= 12
 RUN_ECO_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
 KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_DIR = build/kit_update
