@@ -27,15 +27,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The top is judged by its ECO configuration, whose RTL carries the patch in eco/.
-ci-function-top: function-rtl
+# The top is judged by its ECO configuration, whose RTL carries the patch in eco/ and whose
+# corners read the updated kit.
+ci-function-top: function-rtl kit-update
 	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_top
 
 # The slice's bench runs inside the top as it stands, with the patch in eco/.
 ci-function-slice: function-rtl
 	$(SIGNOFF) run signoff/dcn_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/ci_slice
 
-ci-mutants-top: function-rtl
+ci-mutants-top: function-rtl kit-update
 	$(SIGNOFF) run signoff/nickeline_dcn_eco.toml -j $(SIGNOFF_JOBS) --only mutants --out $(CI_OUT)/ci_top_mutants
 
 ci-mutants-slice: function-rtl
