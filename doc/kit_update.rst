@@ -165,7 +165,8 @@ take a laid-out netlist to a new synthesis, so ``eco/function_patch.py``
 
 #. Both netlists are simulated on 65,536 random patterns of their inputs,
    register states and macro outputs, matched by name, with ``scan_en`` and
-   ``test_mode`` at 0. Each block of 4,096 patterns leans each input towards
+   ``test_mode`` at 0. The scan outputs are not compared, since the layout's
+   chains drive them and the synthesis ties them low. Each block of 4,096 patterns leans each input towards
    0 or 1, so that wide conditions such as a take during the core reset
    occur.
 #. From the D pin of each register whose next state differs, the two

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import glob
 import os
@@ -182,8 +183,9 @@ class Netlist:
             self.gates[prefix + name] = (cell, pins)
 
 
+# The layout separates the levels of a kept module with '/', the synthesis with '.'.
 def register_key(name):
-    return re.sub(r'_ban_\d+$', '', name.split('$')[0])
+    return re.sub(r'_ban_\d+$', '', name.split('$')[0]).replace('/', '.')
 
 
 class Model:
@@ -221,7 +223,7 @@ class Model:
                     elif pin == 'Q':
                         self.value[net] = state
                     else:
-                        self.value[net] = self.free('clock:%s/%s' % (name, pin))
+                        self.value[net] = self.free('clock:%s:%s' % (name.replace('/', '.'), pin))
                 continue
             for pin, (direction, function) in library.items():
                 if direction == 'output' and pins.get(pin):
@@ -234,7 +236,7 @@ class Model:
         for name, pins in blackboxes:
             for pin, net in pins.items():
                 if net not in self.driver and net not in self.value:
-                    self.value[net] = self.free('macro:%s/%s' % (name, pin))
+                    self.value[net] = self.free('macro:%s:%s' % (name.replace('/', '.'), pin))
 
     def free(self, key):
         # Each block of patterns leans every input towards 0 or 1 at random, so that wide
@@ -489,6 +491,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--liberty', required=True, help='glob of the Liberty files that give cell functions')
     parser.add_argument('--hold', action='append', default=[], help='PORT=0 or PORT=1, held in both netlists')
+    parser.add_argument('--ignore-output', action='append', default=[], help='glob of outputs that only the layout drives')
     parser.add_argument('--output', required=True, help='Tcl file of the edits')
     arguments = parser.parse_args()
 
@@ -506,7 +509,8 @@ def main():
     if missing:
         sys.exit('function_patch: registers in one netlist only: %s' % ' '.join(missing[:10]))
     changed = sorted(key for key in new_states if new_states[key] != old_states[key])
-    outputs = [port for port in target.outputs if new.get(port) != old.get(port)]
+    compared = [port for port in target.outputs if not any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.ignore_output)]
+    outputs = [port for port in compared if new.get(port) != old.get(port)]
     print('registers %d, changed %d, outputs changed %d' % (len(new_states), len(changed), len(outputs)))
 
     patch = Patch(old, new, cells)
@@ -529,7 +533,7 @@ def main():
             check_new = Model(target, seed, held)
             old_states, new_states = check_old.next_states(), check_new.next_states()
             wrong += [key for key in new_states if new_states[key] != old_states[key]]
-            wrong += [port for port in target.outputs if check_new.get(port) != check_old.get(port)]
+            wrong += [port for port in compared if check_new.get(port) != check_old.get(port)]
         print('%s: new cells %d, moved pins %d, differences %d' % (
             'whole buffer trees' if whole_trees else 'traced pins', len(new_cells), len(moves), len(wrong)))
         if not wrong:

@@ -44,6 +44,8 @@ ECO_SLICE_VIEWS = build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/dcn_slic
 
 # the top's RTL change, as a patch on a copy of rtl/, its synthesis, and the gates that take the
 # frozen top's netlist to that synthesis
+# The scan outputs are left out of the comparison, since the layout's chains drive them and the
+# synthesis ties them low.
 FUNCTION_DIR = build/nickeline_dcn_function
 FUNCTION_PATCH = eco/command_reset.patch
 FUNCTION_RTL = $(patsubst rtl/%,$(FUNCTION_DIR)/rtl/%,$(nickeline_dcn_RTL))
@@ -63,7 +65,7 @@ function-patch: function-synth final-top
 	$(STAGE) $(FUNCTION_DIR)/function_patch.tcl eco/function_patch.py build/nickeline_dcn/6_final.v \
 	  $(FUNCTION_DIR)/1_synth.v -- python3 eco/function_patch.py --top nickeline_dcn \
 	  --layout build/nickeline_dcn/6_final.v --target $(FUNCTION_DIR)/1_synth.v --liberty '$(FUNCTION_LIBERTY)' \
-	  --hold scan_en=0 --hold test_mode=0 --output $(FUNCTION_DIR)/function_patch.tcl
+	  --hold scan_en=0 --hold test_mode=0 --ignore-output 'scan_out*' --output $(FUNCTION_DIR)/function_patch.tcl
 
 eco-top: eco-slice final-top function-patch
 	LEVEL=nickeline_dcn ECO_FUNCTION_PATCH=$(FUNCTION_DIR)/function_patch.tcl $(STAGE) build/nickeline_dcn_eco/6_final.odb \
