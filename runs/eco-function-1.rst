@@ -72,3 +72,18 @@ pin moves. ``eco/function.tcl`` applied it to a copy of that database, added the
 the 38 pins and removed the 10 cells left without loads, and the netlist written after that
 agreed with the patched synthesis at every register (a second run of the step found nothing to
 change).
+
+On the frozen routed top of this session (top-route-8, which repeats top-route-7 at +5.1 ps
+setup and +3.1 ps hold), ``make function-patch`` gave the same 27 cells and 38 pin moves::
+
+    registers 5088, changed 546, outputs changed 0
+    whole buffer trees: new cells 27, moved pins 38, differences 0
+    patched layout agrees with the target at every register and output
+
+Applied to a copy of that database in OpenROAD, it removed 10 cells left without loads, and the
+netlist written afterwards agreed with the patched synthesis at every register.
+
+Not run yet: the top's ECO stage with the change (``make eco-top``), and so its routed database,
+sign-off, flat timing, hierarchy checks and hand-off. The equivalence of the patched layout with
+the patched synthesis has been checked by simulation only, and the formal proof is left to the
+sign-off of that database.

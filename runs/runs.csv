@@ -53,3 +53,6 @@ eco-slice-9,dcn_slice,ECO round 3 routed; sign-off FAIL (routing marker; frozen 
 eco-slice-9t,dcn_slice,trial reroute of the marker net on round 3 stopped after 6 passes,,,,0,191,,
 eco-slice-10,dcn_slice,ECO round 3 routed; sign-off PASS,7.3,0.0,4.2,0,0,4019.3,30591
 eco-top-3,nickeline_dcn,ECO round 3 routed; sign-off PASS (first start stopped with DRT-0218),4.9,0.0,3.4,0,0,6279.7,46568
+slice-route-5,dcn_slice,6_final (rebuilt from an empty build folder on a new machine),5.5,0.0,5.5,0,0,,
+slice-signoff-5,dcn_slice,sign-off (PASS; bench in the patched top),5.5,0.0,5.5,0,0,3851.1,28595
+top-route-8,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a new machine),5.1,0.0,3.1,0,0,,
