@@ -83,6 +83,14 @@ setup and +3.1 ps hold), ``make function-patch`` gave the same 27 cells and 38 p
 Applied to a copy of that database in OpenROAD, it removed 10 cells left without loads, and the
 netlist written afterwards agreed with the patched synthesis at every register.
 
+A trial of the top's ECO round 1 (``eco/eco.tcl`` on 4 threads, into a scratch folder, with the
+frozen slice's views in place of the slice's ECO views) applied the patch ahead of the
+replacements, replaced the same 6,858 banned instances as eco-top-3 and reached detailed routing
+without error, after which it was stopped::
+
+    function patch: 27 cells added, 38 pins moved, 10 cells left without loads removed
+    changes after legalized, round 1: replacing 8638 added 104 removed 10 resized 93 moved 0, beyond the replacements 207 (0.43% of 48122)
+
 Not run yet: the top's ECO stage with the change (``make eco-top``), and so its routed database,
 sign-off, flat timing, hierarchy checks and hand-off. The equivalence of the patched layout with
 the patched synthesis has been checked by simulation only, and the formal proof is left to the

@@ -6,7 +6,7 @@ Nickeline-DCN is the modulated deformable 3x3 convolution engine of a camera NPU
 
 ## Targets and results
 
-Both levels are **signed off** on the installed kit (slice-signoff-4 and top-signoff-7) and on the updated kit after the ECO (eco-slice-10 and eco-top-3), each with SIGNOFF PASS, and `signoff run --release` passes at both levels on the updated kit. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`). The frozen figures come from the flow of commit `9e1ba27` for the slice (slice-route-3, repeated by slice-route-4 from an empty build folder) and `919cdcf` for the top (top-route-6, repeated by top-route-7). The ECO figures come from the ECO scripts of commit `766c41b`, run on those frozen databases.
+Both levels were **signed off** on the installed kit (slice-signoff-4 and top-signoff-7) and on the updated kit after the ECO (eco-slice-10 and eco-top-3), each with SIGNOFF PASS, and `signoff run --release` passed at both levels on the updated kit. Those top-level databases predate an RTL change of the top, `eco/command_reset.patch`, which mends two faults of the command path under a reset of one domain (eco-function-1). The top's ECO stage now applies that change, but it has not been run to a routed database yet, so **the top with the change is not signed off** (see What is closed and what is open). Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`). The frozen figures come from the flow of commit `9e1ba27` for the slice (slice-route-3, repeated by slice-route-4 from an empty build folder) and `919cdcf` for the top (top-route-6, repeated by top-route-7). The ECO figures come from the ECO scripts of commit `766c41b`, run on those frozen databases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Both levels are **signed off** on the installed kit (slice-signoff-4 and top-sig
 | DRC, LVS | no class of error beyond a stock block's | clean at both levels, on both kits | as above |
 | Slew | 0.32 ns | met at both levels, on both kits | as above |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | `runs/coverage.rst` |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 20 of 20, on the patched RTL; slice 29 of 30 and 20 of 20, one survivor proved equivalent | `runs/mutants.rst`, `make ci-mutants-top` (eco-function-1) |
 | Scan | 20 chains, shift through every one | 20 chains of 405 to 1,556 flops at the top and the slice's 4 chains of 739 shift correctly | `make scan-sim-slice`, `make scan-sim-top` on the netlists of slice-route-3 and top-route-6 |
 | Kit update ECO | no banned instance, at most 8% changed | slice: 4,639 banned instances replaced by 6,609 cells, none left, 590 (1.95%) changed beyond them; top: 6,858 replaced by 8,638, none left, 671 (1.39%) changed | `runs/eco-slice-10.rst`, `runs/eco-top-3.rst`, `scripts/eco_changes.py` |
 
@@ -41,7 +41,7 @@ Power at TT is 97.8 mW a slice and 429.9 mW for the whole block on the updated k
 | `tests/cases/` | test inputs and expected results written by `model/make_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | Tcl flow: shared stage scripts, and setup, floorplan, clock and repair files per level |
-| `eco/` | the kit-update ECO stage, its GDS and view scripts, and its replacement test |
+| `eco/` | the kit-update ECO stage, its GDS and view scripts, its replacement test, and the top's RTL change (`command_reset.patch`) with the script that turns it into gates on the layout |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, frozen and ECO; `signoff/pending` lists every open item |
 | `scripts/` | the kit update, the ECO change count, the floorplan and scan target check, the bump feed points, the scan shift and reset simulations, flat timing and the other checks across the hierarchy, the drop map |
 | `doc/` | specification (with the floorplan, clocking, power-grid and kit-update references), interface, integration notes, design review |
@@ -66,29 +66,32 @@ On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 p
 | `make abstract-slice` | the slice's LEF and its Liberty views at SS, TT and FF, each written in a session of its own |
 | `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks below, then the kit update, the ECO of both levels and their sign-off |
 | `make kit-update` | the updated kit in `build/kit_update`, derived from the installed platform |
-| `make eco-slice`, `make eco-top` | the ECO stage of a level on its frozen routed database, on the updated kit |
+| `make eco-slice`, `make eco-top` | the ECO stage of a level on its frozen routed database, on the updated kit; the top's also applies the RTL change |
+| `make function-rtl`, `make function-synth`, `make function-patch` | the top's RTL with `eco/command_reset.patch` in `build/nickeline_dcn_function`, its synthesis, and the gates and pin moves that take the frozen top's netlist to it |
 | `make eco-changes` | banned instances left and changed-instance share of each ECO level |
 | `make eco-replace-test` | every banned function replaced in a small netlist and proved equal |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for each level, from its ECO database, into `build/handoff` |
 | `make scan-sim-slice`, `make scan-sim-top` | shift through every scan chain of the routed netlists |
-| `make xprop` | four-state reset simulation in Icarus: no control output unknown after reset |
+| `make xprop`, `make xprop-eco` | four-state reset simulation in Icarus of the frozen and of the patched RTL: no control output unknown after reset |
 | `make hierarchy-checks`, `make hierarchy-checks-eco` | flat timing in OpenSTA across both levels at SS and FF in both modes, clock skew across the hierarchy, SLVT share, partition utilization and channel width |
 | `make pictures`, `make path-classes` | the layout and drop pictures in `runs/`, and the setup slack at SS by path class |
 | `make model` | the reference model's self-checks and the two Rumur models (outside CI) |
 
 ## What is closed and what is open
 
-Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-signoff-7), and flat timing and clock skew across both levels, SLVT share, partition utilization, channel width, the scan shift of every chain, the four-state reset simulation and the ECO's replacement test pass on them. These are the steps of `make signoff` up to the ECO, run as `make signoff SIGNOFF_STEPS="signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks eco-replace-test"` on the rebuilt frozen databases (failed: none).
+Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-signoff-7), and flat timing and clock skew across both levels, SLVT share, partition utilization, channel width, the scan shift of every chain, the four-state reset simulation and the ECO's replacement test pass on them. These are the steps of `make signoff` up to the ECO, run as `make signoff SIGNOFF_STEPS="signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks eco-replace-test"` on the rebuilt frozen databases (failed: none). Rebuilt once more from an empty build folder, both levels gave the same figures (slice-route-5, top-route-8), and the slice passed sign-off again with its bench inside the patched top (slice-signoff-5).
 
-Closed on the updated kit: both ECO levels pass sign-off and `signoff run --release` (eco-slice-10, eco-top-3), no banned instance is left, the changed-instance share is 1.95% in the slice and 1.39% at the top, and flat timing, clock skew, SLVT share, partition utilization and channel width pass across both ECO levels (`make hierarchy-checks-eco`), as does the scan shift of every chain of the ECO netlists (`make scan-sim-slice scan-sim-top` with `SCAN_SLICE_NETLIST=build/dcn_slice_eco/6_final.v SCAN_TOP_NETLIST=build/nickeline_dcn_eco/6_final.v`). The slice's sign-off ran as the `make signoff` step `signoff-eco-slice`. `make handoff` wrote the views of both ECO levels.
+Closed on the updated kit, for the databases of release 1.0: both ECO levels pass sign-off and `signoff run --release` (eco-slice-10, eco-top-3), no banned instance is left, the changed-instance share is 1.95% in the slice and 1.39% at the top, and flat timing, clock skew, SLVT share, partition utilization and channel width pass across both ECO levels (`make hierarchy-checks-eco`), as does the scan shift of every chain of the ECO netlists. `make handoff` wrote the views of both ECO levels.
+
+The top's RTL change (eco-function-1): `eco/command_reset.patch` mends a register or CTRL write that `hresetn` cuts at the edge where it acts, and a LOAD that a core reset drops before its `feat_ready` has risen. On the patched RTL the top's ECO configuration passes design and bench (14 of 14), coverage and mutants (30 of 30, 20 of 20 in control), and `make xprop-eco` passes. The frozen RTL fails the bench runs `+test=resets` and `+test=joint`, which cover both faults, so the frozen top's sign-off lists them in `signoff/pending`. `make function-patch` turns the change into 27 cells and 38 pin moves on the frozen routed top, and the patched netlist agrees with the patched synthesis in simulation.
 
 Open:
 
-- The top's ECO database was made by the ECO stage on the slice's views of eco-slice-9, while the released slice is eco-slice-10, whose Liberty views differ by a few picoseconds. The top's sign-off read eco-slice-10's views and passed, but it ran as `signoff run` with the make step's output folder, since the make step `signoff-eco-top` would first have run the top's ECO again on the new views. That run of `make eco-top`, and so `make signoff` from a clean checkout to its end, have not been made (`runs/eco-top-3.rst`).
-- The top's ECO database was written again from the stage's own DEF after a make step removed it (`runs/eco-top-3.rst`), and its sign-off ran on that copy.
+- The top's ECO stage with the RTL change (`make eco-top`) has not been run, so the top on the updated kit with the change has no routed database yet, and its sign-off, flat timing, hierarchy checks, scan shift and hand-off have not been made. `signoff/nickeline_dcn_eco.toml` now names the patched RTL and its synthesis, so it no longer applies to the database of eco-top-3, whose netlist lacks the change. The stage's round 1 was tried on the frozen slice's views and reached detailed routing without error (eco-function-1).
+- `make signoff` from a clean checkout has not been run to its end.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `release-1.0`. It holds the records of the ECO of both levels (`runs/eco-slice-10.rst`, `runs/eco-top-3.rst`) and the hand-off that `make handoff` writes into `build/handoff`, one folder a level, from the ECO databases. On the updated kit, the slice (`signoff run signoff/dcn_slice_eco.toml --release`) and the top (`signoff run signoff/nickeline_dcn_eco.toml --release`) are signed off. No sign-off check misses at either level. The remaining gap is the one listed above, a top-level ECO database that `make` would rebuild on slightly different slice views.
+Release 1.0 is the commit that adds this section, tagged `release-1.0`. It predates the top's RTL change above, and its top carries both faults. It holds the records of the ECO of both levels (`runs/eco-slice-10.rst`, `runs/eco-top-3.rst`) and the hand-off that `make handoff` writes into `build/handoff`, one folder a level, from the ECO databases. On the updated kit, the slice (`signoff run signoff/dcn_slice_eco.toml --release`) and the top (`signoff run signoff/nickeline_dcn_eco.toml --release`) were signed off then, with no sign-off check missing at either level. Its top-level ECO database was made on the slice's views of eco-slice-9, which differ by a few picoseconds from the released eco-slice-10 (`runs/eco-top-3.rst`).
