@@ -14,8 +14,10 @@ supply, time and test the macro.
 
 The views are written by ``make handoff`` from the databases after the kit
 update (see `Rebuilding the views`_), which are signed off on the updated kit
-(runs eco-slice-10 and eco-top-3). Figures come from the runs named beside
-them. Where a run on the frozen databases and the installed kit is named, the
+(runs eco-slice-10 and eco-top-3). The top's database of eco-top-3 predates
+the RTL change in ``eco/command_reset.patch`` and shows the two reset faults
+that it mends (run eco-function-1), so its views are not for tape-out. Figures
+come from the runs named beside them. Where a run on the frozen databases and the installed kit is named, the
 ECO kept the property that it measures (outline, pins, grid, chains).
 
 Outline and placement
