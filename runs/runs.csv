@@ -56,3 +56,7 @@ eco-top-3,nickeline_dcn,ECO round 3 routed; sign-off PASS (first start stopped w
 slice-route-5,dcn_slice,6_final (rebuilt from an empty build folder on a new machine),5.5,0.0,5.5,0,0,,
 slice-signoff-5,dcn_slice,sign-off (PASS; bench in the patched top),5.5,0.0,5.5,0,0,3851.1,28595
 top-route-8,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a new machine),5.1,0.0,3.1,0,0,,
+slice-route-6,dcn_slice,6_final (GDS; rebuilt from an empty build folder on a new machine),5.5,0.0,5.5,0,0,,
+top-route-9,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a new machine),5.1,0.0,3.1,0,0,,
+top-signoff-8,nickeline_dcn,sign-off (FAIL: levels and record with no slice sign-off in the build folder; gate-level runs of the frozen RTL since listed as pending),5.1,0.0,3.1,0,0,6075.7,
+eco-slice-11,dcn_slice,ECO round 3 routed (eco-slice-10 repeated on slice-route-6); sign-off PASS,7.3,0.0,4.2,0,0,4019.3,
