@@ -152,6 +152,15 @@ top's frozen database. The steps are:
 
 ``eco/gds.sh`` streams the GDS as ``flow/gds.sh`` does.
 
+The top's ECO keeps the slice's master of the frozen database, whose
+obstructions come from the frozen abstract, while the obstructions of the
+slice's ECO abstract end 48 nm further in at each side (eco-slice-11). The last
+step of ``make eco-top``, ``eco/block_views.tcl``, therefore reads the top's
+``6_final.def`` back with the slice's ECO abstract into
+``6_final_blocks.odb``, which sign-off reads. It first checks that every
+obstruction of the ECO abstract lies inside one of the frozen abstract, since
+only then does the top's routing stand unchanged.
+
 RTL change at the top
 ~~~~~~~~~~~~~~~~~~~~~
 

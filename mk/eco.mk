@@ -74,6 +74,8 @@ eco-top: eco-slice final-top function-patch
 	$(STAGE) build/nickeline_dcn_eco/6_final.gds eco/gds.sh build/nickeline_dcn_eco/6_final.def \
 	  build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds \
 	  -- eco/gds.sh nickeline_dcn build/nickeline_dcn_eco build/dcn_slice_eco/dcn_slice.lef build/dcn_slice_eco/6_final.gds
+	LEVEL=nickeline_dcn $(STAGE) build/nickeline_dcn_eco/6_final_blocks.odb eco/block_views.tcl $(nickeline_dcn_FILES) \
+	  $(ECO_SLICE_VIEWS) build/nickeline_dcn_eco/6_final.def -- $(RUN_ECO_OPENROAD) eco/block_views.tcl
 
 # banned cells left and changed-instance share, from the frozen and the ECO layout
 ECO_CHANGES = mkdir -p $(ECO_CHANGES_DIR) && python3 scripts/eco_changes.py --banned $(KIT_DIR)/banned.tsv

@@ -12,7 +12,7 @@ slice_report = "build/signoff/dcn_slice_eco/report.json"
 
 [files]
 synth = "$function/1_synth.v"
-odb = "$eco/6_final.odb"
+odb = "$eco/6_final_blocks.odb"
 gds = "$eco/6_final.gds"
 
 # the updated kit: banned cells marked dont_use, wire capacitance raised in the extraction rules
