@@ -90,7 +90,7 @@ corrected, and the specification describes the corrected design.
        instance), and the ECO's replacement step, which left no banned
        instance in the slice (eco-slice-1), and the ECO sign-off and
        change count of both levels, which found no banned instance left
-       (eco-slice-10 and eco-top-3, SIGNOFF PASS).
+       (eco-slice-11 and eco-top-4, SIGNOFF PASS).
    * - R7
      - A 20 um spine has about 546 usable tracks on M4 and M6 against about
        600 bus wires, and nothing can cross a slice west to east because M7

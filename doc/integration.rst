@@ -14,10 +14,9 @@ supply, time and test the macro.
 
 The views are written by ``make handoff`` from the databases after the kit
 update (see `Rebuilding the views`_), which are signed off on the updated kit
-(runs eco-slice-10 and eco-top-3). The top's database of eco-top-3 predates
-the RTL change in ``eco/command_reset.patch`` and shows the two reset faults
-that it mends (run eco-function-1), so its views are not for tape-out. Figures
-come from the runs named beside them. Where a run on the frozen databases and the installed kit is named, the
+(runs eco-slice-11 and eco-top-4). The top's ECO carries the RTL change in
+``eco/command_reset.patch`` (run eco-function-1). Figures come from the runs
+named beside them. Where a run on the frozen databases and the installed kit is named, the
 ECO kept the property that it measures (outline, pins, grid, chains).
 
 Outline and placement
@@ -84,8 +83,8 @@ macro's ports. In ``shift`` mode both clocks run at 100 MHz.
 
 ``core_clk`` feeds the top level's tree, which is balanced against the trees
 of the four slices. Across both levels the register clocks spread over
-72.0 ps at SS and 64.8 ps at FF against a target of 100 ps (``make
-hierarchy-checks-eco`` on the sign-off runs of eco-top-3 and eco-slice-10).
+74.7 ps at SS and 67.9 ps at FF against a target of 100 ps (``make
+hierarchy-checks-eco`` on the sign-off runs of eco-top-4 and eco-slice-11).
 
 The port budgets of the SDC are counted from the clock as it arrives at the
 register nearest the mean arrival of each clock (``at_mean_arrival``), not
@@ -188,8 +187,8 @@ at the typical supply of 0.7 V. The top level takes each slice as one
 current sink on its centre line, and the drop inside the slice comes on top
 of the top's.
 
-On the updated kit the top level dropped at most 10.16 mV (1.45%, eco-top-3)
-and the slice 2.69 mV (0.38%, eco-slice-10), so the two levels together stay
+On the updated kit the top level dropped at most 10.16 mV (1.45%, eco-top-4)
+and the slice 2.69 mV (0.38%, eco-slice-11), so the two levels together stay
 at 1.84% of the supply. On the installed kit the figures were 10.05 mV and
 2.69 mV (top-signoff-7, slice-signoff-4). The drop maps of VDD on M1 are
 ``runs/nickeline_dcn_ir_VDD.png`` and ``runs/dcn_slice_ir_VDD.png``.
@@ -197,8 +196,8 @@ at 1.84% of the supply. On the installed kit the figures were 10.05 mV and
 ==================================  ==========  ========  ==================
 Load (TT, sign-off workload)        Power       Current   Run
 ==================================  ==========  ========  ==================
-Macro                               429.9 mW    614 mA    eco-top-3
-One slice                           97.8 mW     140 mA    eco-slice-10
+Macro                               429.9 mW    614 mA    eco-top-4
+One slice                           97.8 mW     140 mA    eco-slice-11
 Memories of one slice               79.3 mW     113 mA    slice-signoff-4
 One window memory (128x64)          8.9 mW      12.7 mA   slice-signoff-2
 ==================================  ==========  ========  ==================
@@ -296,7 +295,7 @@ Chains           Clock     Owner                           Scan flops
 The lengths are those of ``make scan-sim-top`` on the netlist of
 top-route-4, which shifted through all 20 chains. The ECO resizes flops in
 place and keeps the chains, and the same target on the ECO netlists of
-eco-top-3 and eco-slice-10 (``SCAN_TOP_NETLIST`` and ``SCAN_SLICE_NETLIST``)
+eco-top-4 and eco-slice-11 (``SCAN_TOP_NETLIST`` and ``SCAN_SLICE_NETLIST``)
 shifted through all 20 chains again. Every scan flop is an
 SDFH cell with only a QN output, so each cell inverts the chain, and a chain
 of odd length (all but chains 0, 4, 8, 12 and 16) returns its pattern
@@ -337,13 +336,6 @@ What is open
 ============
 
 Both levels are signed off on the installed kit and on the updated kit, and
-``signoff run --release`` passes at both levels on the updated kit. The item
-that reaches the chip is:
-
-* The top level's ECO database was made by the ECO stage on the slice's views
-  of eco-slice-9, and the slice's released database is that of eco-slice-10,
-  whose timing views differ from them by a few picoseconds. The top's sign-off
-  read the views of eco-slice-10 and passed. ``make eco-top`` from the
-  committed files runs the top's ECO again on those views, and that run has
-  not been made, so a rebuilt top-level database can differ from the released
-  one.
+``signoff run --release`` passes on the top level of eco-top-4. The views for
+the chip come from ``make handoff`` on the databases of eco-slice-11 and
+eco-top-4, which has not been run on them yet.

@@ -95,3 +95,5 @@ Not run yet: the top's ECO stage with the change (``make eco-top``), and so its 
 sign-off, flat timing, hierarchy checks and hand-off. The equivalence of the patched layout with
 the patched synthesis has been checked by simulation only, and the formal proof is left to the
 sign-off of that database.
+
+The top's ECO stage with the change was run later as eco-top-4.

@@ -44,16 +44,16 @@ nickeline_dcn,timed_endpoints,21693
 nickeline_dcn,wire_length_um,430952
 nickeline_dcn_eco,bench_cycles,8399
 nickeline_dcn_eco,bench_taps_per_cycle,1
-nickeline_dcn_eco,cell_area_um2,6279.74
+nickeline_dcn_eco,cell_area_um2,6282.19
 nickeline_dcn_eco,core_area_um2,70837.9
 nickeline_dcn_eco,die_area_um2,71466.1
 nickeline_dcn_eco,excepted_endpoints,758
 nickeline_dcn_eco,exceptions,14
-nickeline_dcn_eco,hold_slack_ns,0.00342
+nickeline_dcn_eco,hold_slack_ns,0.003648
 nickeline_dcn_eco,max_delays_ns,0.937
 nickeline_dcn_eco,period_ns,0.937
-nickeline_dcn_eco,power_mw,429.887
-nickeline_dcn_eco,setup_slack_ns,0.00493
-nickeline_dcn_eco,synth_cells,37147
+nickeline_dcn_eco,power_mw,429.896
+nickeline_dcn_eco,setup_slack_ns,0.008527
+nickeline_dcn_eco,synth_cells,37157
 nickeline_dcn_eco,timed_endpoints,21693
-nickeline_dcn_eco,wire_length_um,428640
+nickeline_dcn_eco,wire_length_um,429393
