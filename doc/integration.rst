@@ -329,13 +329,12 @@ Variable                            Default                      Meaning
 input. On the frozen databases of slice-route-2 and top-route-3 and the
 installed kit (``HANDOFF_KIT`` empty, ``HANDOFF_DIR=build/handoff_frozen``),
 it wrote both levels in 159 s with 4 threads. On the ECO databases of
-eco-slice-10 and eco-top-3 with its defaults and 2 threads, its stages took
-294 s together, beside other runs.
+eco-slice-11 and eco-top-4 with its defaults, its stages took 208 s
+together, beside other runs.
 
 What is open
 ============
 
 Both levels are signed off on the installed kit and on the updated kit, and
-``signoff run --release`` passes on the top level of eco-top-4. The views for
-the chip come from ``make handoff`` on the databases of eco-slice-11 and
-eco-top-4, which has not been run on them yet.
+``signoff run --release`` passes at both levels on the updated kit (eco-slice-11
+and eco-top-4). No item that reaches the chip is open.

@@ -59,6 +59,7 @@ own ``--out``) read +8.5 ps of setup at SS, +3.6 ps of hold at FF, a static drop
 (1.45%), no DRC violation and 429.9 mW at TT::
 
     SIGNOFF PASS nickeline_dcn_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS nickeline_dcn_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Function checks on the patched RTL and the netlists of this run passed: bench 14 of 14,
 gate-level simulation 20 of 20, coverage 4 of 4, mutants 2 of 2, and the equivalence of the
@@ -78,3 +79,6 @@ runs of eco-slice-11 and this run passed::
 The scan shift passed on all 20 chains of this run's netlist with eco-slice-11's, and
 ``scripts/eco_changes.py`` found no banned instance left and 674 instances (1.40%) changed
 beyond the replacements.
+
+``make handoff`` then wrote the views of eco-slice-11 and this run into ``build/handoff`` in
+208 s of stage time.

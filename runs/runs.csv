@@ -60,3 +60,4 @@ slice-route-6,dcn_slice,6_final (GDS; rebuilt from an empty build folder on a ne
 top-route-9,nickeline_dcn,6_final (GDS; rebuilt from an empty build folder on a new machine),5.1,0.0,3.1,0,0,,
 top-signoff-8,nickeline_dcn,sign-off (FAIL: levels and record with no slice sign-off in the build folder; gate-level runs of the frozen RTL since listed as pending),5.1,0.0,3.1,0,0,6075.7,
 eco-slice-11,dcn_slice,ECO round 3 routed (eco-slice-10 repeated on slice-route-6); sign-off PASS,7.3,0.0,4.2,0,0,4019.3,
+eco-top-4,nickeline_dcn,ECO round 3 routed with the RTL change; sign-off PASS (first stopped on the slice's obstructions),8.5,0.0,3.6,0,0,6282.2,46585

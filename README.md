@@ -6,7 +6,7 @@ Nickeline-DCN is the modulated deformable 3x3 convolution engine of a camera NPU
 
 ## Targets and results
 
-Both levels were **signed off** on the installed kit (slice-signoff-4 and top-signoff-7) and on the updated kit after the ECO, each with SIGNOFF PASS. On the updated kit the slice is that of eco-slice-11, which repeats eco-slice-10 from an empty build folder, and the top is that of eco-top-4, whose ECO stage also applied the top's RTL change, `eco/command_reset.patch` (eco-function-1). That change mends two faults of the command path under a reset of one domain. `signoff run --release` passed on the top of eco-top-4. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`). The frozen figures come from the flow of commit `9e1ba27` for the slice (slice-route-3, repeated by slice-route-4 to slice-route-6 from an empty build folder) and `919cdcf` for the top (top-route-6, repeated by top-route-7 to top-route-9). The ECO figures come from the ECO scripts of commit `ec4322d`, run on the frozen databases of slice-route-6 and top-route-9.
+Both levels were **signed off** on the installed kit (slice-signoff-4 and top-signoff-7) and on the updated kit after the ECO, each with SIGNOFF PASS. On the updated kit the slice is that of eco-slice-11, which repeats eco-slice-10 from an empty build folder, and the top is that of eco-top-4, whose ECO stage also applied the top's RTL change, `eco/command_reset.patch` (eco-function-1). That change mends two faults of the command path under a reset of one domain. `signoff run --release` passed at both levels on the updated kit. Timing is sign-off's, on the extracted layout at SS 0.63 V 100 C (setup) and FF (hold) with 5% derates and 30 ps uncertainty. Paths and power through a memory are estimates, since the kit's memory views are typical only. Every figure names its run (`runs/runs.csv`, `runs/*.rst`). The frozen figures come from the flow of commit `9e1ba27` for the slice (slice-route-3, repeated by slice-route-4 to slice-route-6 from an empty build folder) and `919cdcf` for the top (top-route-6, repeated by top-route-7 to top-route-9). The ECO figures come from the ECO scripts of commit `ec4322d`, run on the frozen databases of slice-route-6 and top-route-9.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -57,7 +57,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 passed, 0 failed) at commit `0a0c9f5`, in 15 min 26 s, beside a slice build on eight threads.
+On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 passed, 0 failed) at commit `9b9c42d`, in 15 min 57 s, beside two sign-off runs.
 
 | Target | What it does |
 |---|---|
@@ -81,17 +81,20 @@ On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 p
 
 Closed on the installed kit: both levels pass sign-off (slice-signoff-4, top-signoff-7), and flat timing and clock skew across both levels, SLVT share, partition utilization, channel width, the scan shift of every chain, the four-state reset simulation and the ECO's replacement test pass on them. These are the steps of `make signoff` up to the ECO, run as `make signoff SIGNOFF_STEPS="signoff-slice signoff-top scan-sim-slice scan-sim-top xprop hierarchy-checks eco-replace-test"` on the rebuilt frozen databases (failed: none). Rebuilt once more from an empty build folder, both levels gave the same figures (slice-route-5, top-route-8), and the slice passed sign-off again with its bench inside the patched top (slice-signoff-5).
 
-Closed on the updated kit: both ECO levels pass sign-off, the slice in eco-slice-11 (`make signoff-eco-slice`) and the top, with the RTL change, in eco-top-4 (`signoff run signoff/nickeline_dcn_eco.toml --record`), and `signoff run --release` passes on the top. No banned instance is left, the changed-instance share is 1.95% in the slice and 1.40% at the top, and flat timing, clock skew, SLVT share, partition utilization and channel width pass across both ECO levels (`make hierarchy-checks-eco`), as does the scan shift of every chain of the ECO netlists.
+Closed on the updated kit: both ECO levels pass sign-off, the slice in eco-slice-11 (`make signoff-eco-slice`) and the top, with the RTL change, in eco-top-4 (`signoff run signoff/nickeline_dcn_eco.toml --record`), and `signoff run --release` passes at both levels. No banned instance is left, the changed-instance share is 1.95% in the slice and 1.40% at the top, and flat timing, clock skew, SLVT share, partition utilization and channel width pass across both ECO levels (`make hierarchy-checks-eco`), as does the scan shift of every chain of the ECO netlists.
 
 The top's RTL change (eco-function-1): `eco/command_reset.patch` mends a register or CTRL write that `hresetn` cuts at the edge where it acts, and a LOAD that a core reset drops before its `feat_ready` has risen. The ECO configuration runs every function check on the patched RTL and on the netlists of eco-top-4, and passes design and bench (14 of 14), gate-level simulation (20 of 20), coverage and mutants, and the equivalence of the synthesis and the routed netlist. `make xprop-eco` passes too. `make function-patch` turns the change into 27 cells and 38 pin moves on the frozen routed top, which `make eco-top` applies ahead of the kit replacements. The frozen RTL fails the bench runs `+test=resets` and `+test=joint`, which cover both faults, and with them the gate-level runs, coverage and mutants of the frozen top, which `signoff/pending` lists (top-signoff-8).
 
 Open:
 
 - `make signoff` from a clean checkout has not been run to its end. Its frozen top sign-off was run alone on top-route-9 (top-signoff-8), without the frozen slice's sign-off in the same build folder, so its levels and record checks failed there for want of the slice's report.
-- `make handoff` has not been run on eco-top-4.
 
 One mutant of the slice survives and is proved equivalent (`runs/mutants.rst`).
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Its top carries the RTL change of `eco/command_reset.patch`, applied by the top's ECO (eco-top-4) on the slice of eco-slice-11, and it holds their records (`runs/eco-top-4.rst`, `runs/eco-function-1.rst`, `runs/eco-slice-10.rst`, whose figures eco-slice-11 repeats). On the updated kit the top passed `signoff run signoff/nickeline_dcn_eco.toml --release` (31 passed, no sign-off check missing), and the slice passed `signoff run signoff/dcn_slice_eco.toml --release` (30 passed, no sign-off check missing). `make handoff` wrote the views of both levels from these databases into `build/handoff`.
+
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section, tagged `release-1.0`. It predates the top's RTL change above, and its top carries both faults. It holds the records of the ECO of both levels (`runs/eco-slice-10.rst`, `runs/eco-top-3.rst`) and the hand-off that `make handoff` writes into `build/handoff`, one folder a level, from the ECO databases. On the updated kit, the slice (`signoff run signoff/dcn_slice_eco.toml --release`) and the top (`signoff run signoff/nickeline_dcn_eco.toml --release`) were signed off then, with no sign-off check missing at either level. Its top-level ECO database was made on the slice's views of eco-slice-9, which differ by a few picoseconds from the released eco-slice-10 (`runs/eco-top-3.rst`).
+Release 1.0 is commit `cac962a`. It predates the top's RTL change above, and its top carries both faults. It holds the records of the ECO of both levels (`runs/eco-slice-10.rst`, `runs/eco-top-3.rst`) and the hand-off that `make handoff` writes into `build/handoff`, one folder a level, from the ECO databases. On the updated kit, the slice (`signoff run signoff/dcn_slice_eco.toml --release`) and the top (`signoff run signoff/nickeline_dcn_eco.toml --release`) were signed off then, with no sign-off check missing at either level. Its top-level ECO database was made on the slice's views of eco-slice-9, which differ by a few picoseconds from the released eco-slice-10 (`runs/eco-top-3.rst`).
