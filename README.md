@@ -66,7 +66,7 @@ On a clean checkout with an empty home folder, `make ci` ran its ten steps (10 p
 | `make abstract-slice` | the slice's LEF and its Liberty views at SS, TT and FF, each written in a session of its own |
 | `make signoff` | both levels to GDS, `signoff run` on each, the project's own checks below, then the kit update, the ECO of both levels and their sign-off |
 | `make kit-update` | the updated kit in `build/kit_update`, derived from the installed platform |
-| `make eco-slice`, `make eco-top` | the ECO stage of a level on its frozen routed database, on the updated kit; the top's also applies the RTL change |
+| `make eco-slice`, `make eco-top` | the ECO stage of a level on its frozen routed database, on the updated kit; the top's also applies the RTL change and reads its layout back with the slice's ECO abstract (`6_final_blocks.odb`) |
 | `make function-rtl`, `make function-synth`, `make function-patch` | the top's RTL with `eco/command_reset.patch` in `build/nickeline_dcn_function`, its synthesis, and the gates and pin moves that take the frozen top's netlist to it |
 | `make eco-changes` | banned instances left and changed-instance share of each ECO level |
 | `make eco-replace-test` | every banned function replaced in a small netlist and proved equal |
